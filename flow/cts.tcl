@@ -147,6 +147,85 @@ foreach net [$block getNets] {
 }
 
 # ------------------------------------------------------------------------------
+# Sinks far from their leaf buffer
+# ------------------------------------------------------------------------------
+
+# Clusters bound the diameter of a leaf's sinks, not their distance from the
+# leaf buffer. In run route-4, 15 clock pins broke the 150 ps slew limit at
+# the typical corner: SRAM read registers 450 to 510 um below their leaf
+# buffer, the command-port column 380 to 650 um from its clk_link leaf, and
+# a lane clock gate 776 um from its leaf. Sinks further than the reach below
+# from their driver get a buffer of their own beside them, one for each group
+# within the group span, fed from the same net.
+set leaf_reach  [expr {round(200.0 * $dbu)}]
+set leaf_span   [expr {round(80.0 * $dbu)}]
+set far_leaves  0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] ne "CLK" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} {
+            lappend far [list $iterm $x $y]
+        }
+    }
+    while {[llength $far]} {
+        lassign [lindex $far 0] seed seed_x seed_y
+        set group {}
+        set rest  {}
+        foreach entry $far {
+            lassign $entry iterm x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= $leaf_span} {
+                lappend group $entry
+            } else {
+                lappend rest $entry
+            }
+        }
+        set far $rest
+        set sum_x 0
+        set sum_y 0
+        foreach entry $group {
+            incr sum_x [lindex $entry 1]
+            incr sum_y [lindex $entry 2]
+        }
+        set master [expr {[llength $group] > 2 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_4"}]
+        set name   "clkbuf_far_$far_leaves"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        set leaf   [odb::dbNet_create $block "${name}_net"]
+        $leaf setSigType CLOCK
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $leaf
+        foreach entry $group {
+            set iterm [lindex $entry 0]
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        puts [format "cts: %d sinks of %s from %.0f um on %s" [llength $group] [$net getName] \
+            [expr {(abs($sum_x / [llength $group] - $driver_x) + abs($sum_y / [llength $group] - $driver_y)) / double($dbu)}] $name]
+        incr far_leaves
+    }
+}
+puts "report: cts leaf buffers for far sinks $far_leaves"
+
+# ------------------------------------------------------------------------------
 # Macro clock pins on the register tree
 # ------------------------------------------------------------------------------
 
@@ -322,7 +401,12 @@ foreach net [$block getNets] {
     }
     set inner 1
     foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "INPUT" && ![drives_net [$iterm getInst]] && ![string match clkload* [[$iterm getInst] getName]]} {
+        # A macro drives nets too, but a net that feeds a macro's clock pin
+        # is no tree net for port registers (route-4 hung two sample port
+        # leaves on the net of u_trig_y's clk0 buffer)
+        set sink [$iterm getInst]
+        if {[$iterm getIoType] eq "INPUT" && ([[$sink getMaster] isBlock]
+                || (![drives_net $sink] && ![string match clkload* [$sink getName]]))} {
             set inner 0
         }
     }

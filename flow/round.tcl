@@ -103,7 +103,7 @@ proc round_begin {stage} {
     remove_fillers
     set round_cells [cell_states $block]
     set round_pins  [net_pins $block]
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
 }
 
 # ------------------------------------------------------------------------------
@@ -182,7 +182,7 @@ proc round_reroute {congestion_report} {
         incr round_rerouted $changed
     }
 
-    global_route -end_incremental -congestion_report_file $congestion_report
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
 }
 
 # A pin that loses its access to a new neighbour stops the router
@@ -231,6 +231,15 @@ proc round_route {report_prefix maze_log} {
         -droute_end_iter       30 \
         -verbose               1]
 
+    # Nets that broke the rule before the round get their diodes ahead of the
+    # first route, so that one route serves the repair and them. Run route-4
+    # left 92 such nets after detailed routing.
+    if {[check_antennas] > 0} {
+        set locked [lock_unchanged]
+        repair_antennas $diode_master -ratio_margin $antenna_ratio_margin
+        unlock $locked
+    }
+
     route_with_access $arguments
 
     set antenna_rounds 0
@@ -253,7 +262,12 @@ proc round_route {report_prefix maze_log} {
 
 # Plain fill only: decap cells placed after routing can break spacing to wires
 proc round_fill {} {
-    global fill_masters
+    global fill_masters tie_master
+    # The tie cells' padding keeps logic cells from abutting them (npc.2).
+    # Fill may abut them, and with the padding kept the placement check
+    # counted fill beside three tie cells as a fault (DPL-0011, DPL-0033 in
+    # the ECO stage's trial).
+    set_placement_padding -masters $tie_master -left 0 -right 0
     filler_placement $fill_masters
     global_connect
     check_placement -verbose

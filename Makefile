@@ -73,6 +73,9 @@ $(STAMPS)/cts.sum: $(BUILD)/3_scan.odb FORCE
 $(STAMPS)/route.sum: $(BUILD)/4_cts.odb FORCE
 	@scripts/stamp.sh $@ flow/route.tcl flow/stage.tcl $(FLOW_COMMON) $(BUILD)/4_cts.odb
 
+$(STAMPS)/groute_repair.sum: $(BUILD)/5_0_groute.odb FORCE
+	@scripts/stamp.sh $@ flow/groute_repair.tcl flow/stage.tcl $(FLOW_COMMON) $(BUILD)/5_0_groute.odb
+
 $(STAMPS)/droute.sum: $(BUILD)/5_1_groute.odb FORCE
 	@scripts/stamp.sh $@ flow/droute.tcl flow/stage.tcl $(FLOW_COMMON) $(BUILD)/5_1_groute.odb
 
@@ -156,9 +159,14 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts.sum
 
 route: $(BUILD)/5_1_groute.odb
 
-$(BUILD)/5_1_groute.odb: $(STAMPS)/route.sum
+$(BUILD)/5_0_groute.odb: $(STAMPS)/route.sum
 	$(call openroad_stage,flow/route.tcl,5_route)
 	$(call stage_summary,5_route)
+
+# Timing repair and antennas on the global routes, in a session of its own
+$(BUILD)/5_1_groute.odb: $(STAMPS)/groute_repair.sum
+	$(call openroad_stage,flow/groute_repair.tcl,5_groute_repair)
+	$(call stage_summary,5_groute_repair)
 
 droute: $(BUILD)/5_route.odb
 

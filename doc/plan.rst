@@ -1727,7 +1727,10 @@ wire. From there the ``clk_core`` tree has the following levels.
    * - Leaves
      - Clusters of at most 12 registers within 40 µm, one leaf buffer each.
        A register that the builder leaves on an inner net gets a leaf buffer
-       of its own.
+       of its own. A sink more than 200 µm from its leaf buffer gets a
+       buffer beside it, one for each group within 80 µm, fed from the same
+       net, since the clusters bound a leaf's diameter but not its distance
+       from the driver.
    * - Gated branches
      - Each gate drives a tree of its own with the same leaf rule.
    * - SRAM clock pins
@@ -1737,7 +1740,8 @@ wire. From there the ``clk_core`` tree has the following levels.
      - The sample port registers stand at the west edge and the command port
        registers at the east edge. A sample port leaf more than 0.15 ns from
        the mean arrival is fed from the tree net that brings it nearest the
-       mean, since port budgets count from that mean.
+       mean, since port budgets count from that mean. A net that feeds an
+       SRAM clock pin is not used for this.
 
 The nets of the tree longer than 300 µm get twice the spacing on met3 and
 met4 at global routing. They carry no rule while the tree is built and

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# route.tcl    Global routing, repair and the routing guides
+# route.tcl    Global routing and electrical repair on the global routes
 # ------------------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -106,8 +106,6 @@ puts "report: groute overflowing routing cells [marker_count $report_dir/5_grout
 # Repair on global routing parasitics
 # ------------------------------------------------------------------------------
 
-set hold_margin 0.05
-
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
@@ -115,68 +113,7 @@ global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_groute_repair_design.rpt
 
-# Setup is repaired here, on the global routes, ahead of detailed routing. In
-# run route-4 the tree stage's placement estimate read +0.211 ns on the worst
-# path of the multiply-add array (u_raymodel.op_1[6] to u_unit_0.sum[32]),
-# the global routes -1.189 ns and the kit's extraction after detailed routing
-# -1.181 ns: the array's long nets came out twice as long as estimated (0.033
-# against 0.065 pF behind a nand2_1). Repair after detailed routing then
-# changed 433 cells in the array and its incremental route did not converge.
-# Changed nets are routed again globally as the repair goes. A trial of this
-# repair on route-4's global routes reached -0.170 ns, and -0.355 ns once
-# legalization had made room for the larger cells in the crowded array, so a
-# second pass repairs what legalization moved. The global router takes
-# -allow_congestion at the start of each incremental session as well: the
-# setting is the router's own, and without it the first reroute inside the
-# repair stopped at the 4 overflowing routing cells that global routing had
-# left (GRT-0232, first attempt of run route-5).
-set setup_margin 0.1
 estimate_parasitics -global_routing
-stage_report groute_before_repair
-set step_start [clock seconds]
-foreach pass {1 2} {
-    global_route -start_incremental -allow_congestion
-    repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap,buffer -repair_tns 100
-    detailed_placement
-    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_groute_repair_timing.rpt
-    estimate_parasitics -global_routing
-    stage_report groute_setup_$pass
-}
-puts [format "report: groute setup repair took %d s" [expr {[clock seconds] - $step_start}]]
+stage_report groute_design
 
-global_route -start_incremental -allow_congestion
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_groute_repair_timing.rpt
-puts "report: groute overflowing routing cells after repair [marker_count $report_dir/5_groute_repair_timing.rpt]"
-
-
-# ------------------------------------------------------------------------------
-# Antennas
-# ------------------------------------------------------------------------------
-
-set diode_master sky130_fd_sc_hd__diode_2
-
-# Route-3 broke the antenna rule on 674 nets, nearly all by the side area of
-# long met1 runs. Jumpers to met3 come first and diodes after, with a ratio
-# margin so that the detailed routes stay within the rule. The diodes of a
-# repair without jumpers stopped this router in route-3 (GRT-0232), so the
-# repair keeps any congestion that it leaves for the detailed router.
-repair_antennas $diode_master -iterations 5 -ratio_margin 20 -allow_congestion
-
-set diode_count 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $diode_master} {
-        incr diode_count
-    }
-}
-puts "report: groute antenna diodes $diode_count"
-
-check_placement -verbose
-check_antennas -report_file $report_dir/5_groute_antennas.rpt
-puts "report: groute antenna violations after repair [check_antennas]"
-
-estimate_parasitics -global_routing
-stage_report groute
-
-write_db $build_dir/5_1_groute.odb
+write_db $build_dir/5_0_groute.odb

@@ -103,6 +103,15 @@ proc round_begin {stage} {
     remove_fillers
     set round_cells [cell_states $block]
     set round_pins  [net_pins $block]
+    # The clock trunk's spacing rule has done its work once the trunk is
+    # routed. Kept on, it stopped the round's antenna repair in run route-5
+    # (GRT-0183, heap underflow in 3D maze routing, just after GRT-0273 had
+    # dropped the rule on a trunk net); unchanged nets keep their wires.
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+        }
+    }
     global_route -start_incremental -allow_congestion
 }
 
@@ -182,7 +191,9 @@ proc round_reroute {congestion_report} {
         incr round_rerouted $changed
     }
 
-    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+    # The round's routes must leave no overflow: with -allow_congestion here
+    # the detailed router refused the guides (DRT-0352, run route-5)
+    global_route -end_incremental -congestion_report_file $congestion_report
 }
 
 # A pin that loses its access to a new neighbour stops the router

@@ -139,3 +139,33 @@ for hold, on clk_core. A dash marks a figure that the stage does not produce.
      - 7,800 after 8 passes
      - \-
      - route-4.rst
+   * - route-5
+     - 94997f5
+     - Global route with setup repair
+     - -0.023 (global-route estimate)
+     - -0.023
+     - +0.049
+     - 4, 0 after repair
+     - \-
+     - 2.570
+     - route-5.rst
+   * - route-5
+     - 94997f5
+     - Detailed route, kit's extraction
+     - -0.269 (extracted)
+     - -1.910
+     - +0.033 (extracted, ff)
+     - 0 after repair
+     - 0 (router)
+     - 2.570
+     - route-5.rst
+   * - route-5, post-route repair
+     - later commits of this run
+     - Repair round, not finished
+     - +0.026 (estimate)
+     - 0.000
+     - +0.033
+     - \-
+     - \-
+     - \-
+     - route-5.rst

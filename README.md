@@ -20,23 +20,27 @@ corner. Earlier pictures are in runs/.
 ## Status
 
 The block is not signed off. The RTL, the bench, the constraints and the flow
-to GDS are in place, and the RTL is frozen. Run route-4 rebuilt the block from
-synthesis with the kit's extraction in the flow, a placement wire scale
-measured against it, a new clock tree, port registers at their edges and
-antenna repair at global route. Its post-route repair stage, which is in the
-chain to the final stage, had not finished its detailed routing when the run
-was recorded, so the whole `signoff run` was made on the same routed database
-with fill and the final views but without that stage (a variant of the
-chain, described in runs/route-4.rst). It ended SIGNOFF FAIL with 24 checks
-passed. Hold at every corner, port skew, DRC, LVS and the router's markers now
-pass; the routing check failed only on route-3's pending row, since removed,
-and the record check on figures that differ from route-3's record. Setup
-(-1.181 ns on 200 endpoints, all in the ray model's multiply-add array), 99
-slew and 20 load misses, 92 antenna nets and clock-pin slew on 15 pins remain.
-The repair stage's estimate on that database was -0.061 ns on 3 endpoints
-with 15 slew misses, but its detailed routing of the changes, crowded into
-the array's area, did not converge in the time of the run. Each miss stands in
-signoff/pending with its figure.
+to GDS are in place, and the RTL is frozen. The last whole `signoff run` was
+made on run route-4 (SIGNOFF FAIL, 24 checks passed; misses in
+signoff/pending). Run route-4's routed block missed setup by 1.181 ns in the
+ray model's multiply-add array, and its post-route repair could not route its
+changes there.
+
+Run route-5 (commits f086092, 94997f5 and the round's fixes after them,
+record runs/route-5.rst) rebuilt the block from the clock tree stage with
+setup repaired on the global routes, ahead of detailed routing, in a stage
+of its own (flow/groute_repair.tcl), and a buffer beside each clock sink far
+from its leaf. On the kit's extraction of its routed block, setup at ss is
+-0.269 ns on 17 endpoints (route-4: -1.181 ns on 200), hold holds at every
+corner, 50 pins are over the slew limit (route-4: 99) and the detailed router
+left no marker. The post-route repair's estimate is +0.026 ns with 10 slew
+misses. Its round did not finish in this session: the first attempt stopped
+in antenna repair (GRT-0183 with the trunk's spacing rule on), the second at
+the detailed router (DRT-0352, congested guides after an incremental global
+route that allowed congestion), and the third, with both causes removed,
+was still running when the session's runs ended. Route-5 has no final
+database, GDS or sign-off run yet, so the figures below from sign-off are
+route-4's.
 
 The targets and the measured results are given in the following table. Each
 figure names the commit and the run that produced it.
@@ -65,6 +69,10 @@ figure names the commit and the run that produced it.
 | Setup at global route, clk_core | 0 ns or better | -0.744 ns, 169 endpoints | run route-3 |
 | Setup, routed and extracted, clk_core, slow | 0 ns or better | +0.005 ns by the flow's extraction | run route-3 |
 | Hold, routed and extracted, clk_core, fast | 0 ns or better | -0.023 ns, 3 endpoints | run route-3 |
+| Setup at global route after its repair, clk_core, slow | 0 ns or better | -0.023 ns, 1 endpoint (route-4: -1.303 ns, 468) | flow/groute_repair.tcl, run route-5 |
+| Setup, routed, kit's extraction, clk_core, slow | 0 ns or better | -0.269 ns, 17 endpoints, before the post-route repair; +0.026 ns by the repair's estimate | flow/repair.tcl, run route-5 |
+| Hold, routed, kit's extraction, clk_core | 0 ns or better | +0.260 ss, +0.098 tt, +0.033 ff | flow/repair.tcl, run route-5 |
+| Pins over 1.2 ns, routed, kit's extraction | 0 | 50 before the post-route repair, 10 by its estimate | flow/repair.tcl, run route-5 |
 | Setup, every mode and corner, by signoff | 0 ns or better | -1.181 ns, func, ss_100C_1v60, 200 endpoints, without the post-route repair (-0.125 ns in route-3) | signoff slack, run route-4 |
 | Setup after the post-route repair, flow estimate on extracted wires | 0 ns or better | -0.061 ns, 3 endpoints (routing of the changes not finished) | flow/repair.tcl, run route-4 |
 | Hold, every mode and corner, by signoff | 0 ns or better | pass in func and shift at ss, tt and ff | signoff slack, run route-4 |
@@ -113,18 +121,23 @@ bench and the mutants on every landing.
   signoff/pending: setup by 1.181 ns on 200 endpoints before the post-route
   repair, 99 slew and 20 load misses, 92 antenna nets and clock-pin slew on
   15 pins.
-- The post-route repair stage is in the chain, but on route-4 its detailed
-  routing of the changes did not converge in the time of the run (7,800
-  markers after 8 passes, 11,082 of the 11,356 of the fifth pass in the
-  multiply-add array's area). The array sets setup, slew and routing at once.
-  The next steps are a lower placement density over the array, then, if it
-  still misses at sign-off's parasitics, retiming its partial products (an RTL
-  change named in README's freeze section).
-- Clock-pin slew: registers hung far from their leaf buffer (the trig SRAMs'
-  port 1 registers below their macro, the command port column on one clk_link
-  leaf) need a leaf rule on distance; the port leaf balancing may pick an SRAM
-  clock net as the feeding net (two sample port leaves hang on the net of
-  `u_trig_y`'s clk0 buffer in route-4), which a filter on macro loads avoids.
+- Route-5's post-route repair round has not finished (see Status). Its
+  detailed routing took 66 minutes against route-4's 37, since the setup
+  repair on the global routes sized 2,640 cells up, most in the
+  multiply-add array. The array still sets setup, slew and routing time; if
+  the routed block still misses at sign-off, the next steps are a lower
+  placement density over the array and then retiming its partial products
+  (an RTL change named in README's freeze section).
+- Clock arrival differs by about 0.4 ns between launch and capture on the
+  worst array and bicubic paths (route-4: 4.305 against 3.889 ns), and the
+  far-sink buffers widened the tree stage's spread from 3.837-4.494 to
+  3.744-4.670 ns. Neither is a sign-off limit, but both cost setup.
+- flow/cts.tcl creates the inner-net and far-sink leaf buffers with two
+  copies of the same seven lines.
+- Clock-pin slew: run route-5 gives each clock sink more than 200 µm from
+  its leaf buffer a buffer beside it (22 buffers) and no longer feeds port
+  leaves from a net that feeds an SRAM clock pin. Whether the 15 pins of
+  route-4 now pass at tt is not yet known: route-5 has not reached sign-off.
 - The ECO revision: its configuration, constraints by revision, census,
   hand-off views and stage (flow/eco.tcl, `make eco`) are in place; the
   stage runs on the base database that passes, which does not exist yet. A
@@ -135,8 +148,12 @@ bench and the mutants on every landing.
   base's own 668 antenna nets, which alone break the 1,200-cell goal on that
   base) it left 4 antenna nets and 8 router markers, and then stopped in the
   fill step with DPL-0033 (placement check failed, near the SRAMs of
-  `u_focus_1` and `u_xy_01`), whose cause is not yet found. It wrote no ECO
-  database, and `make signoff` has not been run.
+  `u_focus_1` and `u_xy_01`). The cause: the three cells named are tie cells
+  with one site of padding each side, two of them two sites apart, and fill
+  placed in their padding failed the padding check (DPL-0011). The round now
+  clears the tie cells' padding before fill; that change has not yet run in
+  an ECO stage. The trial wrote no ECO database, and `make signoff` has not
+  been run.
 - Release 1.0 is not made.
 - Four mutants of the first draw survive. Each changes no value that reaches
   a port, by the reasoning below, but the tool's proof did not decide them
@@ -175,7 +192,7 @@ Other targets:
 | `make synth` | ORFS synthesis, build/dibba_fce/1_synth.v |
 | `make floorplan`, `make power`, `make place` | the project's own stages, one database each |
 | `make check-floorplan` | floorplan and scan rules on the placed database |
-| `make scan`, `make cts`, `make route`, `make repair`, `make final`, `make gds`, `make picture` | the stages after placement; `repair` repairs the routed block on extracted wires and routes the changed nets again |
+| `make scan`, `make cts`, `make route`, `make droute`, `make repair`, `make final`, `make gds`, `make picture` | the stages after placement; `route` routes globally and repairs setup, hold and antennas on the global routes (flow/route.tcl, then flow/groute_repair.tcl in a session of its own); `repair` repairs the routed block on extracted wires and routes the changed nets again |
 | `scripts/check_scan_shift.sh DB REPORT` | shift simulation through every chain |
 | `CHECK_DB=DB openroad -exit scripts/check_hold_clock.tcl` | hold-buffer share and macro clock skew |
 | `CENSUS_DB=DB [CENSUS_PARASITICS=FOLDER] openroad -exit scripts/eco_census.tcl` | nets over 0.9 ns and hold endpoints under 20 ps, by mode, corner and region, on per-corner SPEFs |

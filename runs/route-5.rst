@@ -147,4 +147,19 @@ The second attempt stopped at the detailed router with DRT-0352 (input route
 guides are congested): the round's incremental global route had been allowed
 to end with overflow (GRT-0115). The round's closing incremental route no
 longer allows congestion, and a third attempt was started with both causes
-removed; see the run table for how far it came.
+removed.
+
+The third attempt passed the incremental global route without overflow (90 s)
+and the antenna repair, and then met DRT-1231 (a pin without access point) on
+pins of unchanged neighbours of the repair: five at the first route (four
+clock buffers of clk_core and one logic cell), one at the second. The round
+destroyed those nets' wires and routed again each time. The third route
+counted 1,108,704 violations after its first pass and stopped again with
+DRT-1231 on two more pins (``load_slew56941/X`` and a clock buffer of
+``u_config``'s clock gate), at the round's limit of three access rounds. No
+repaired database exists from this run. The count of the third route's first
+pass suggests that its guides, after three rounds of destroyed wires, no
+longer fit the block; the cause is not yet found. The next attempt should
+destroy every wire and keep the guides, which took 20 minutes and kept slack
+within 7 ps on another block, or route the repair's few changes (48 to 56 s of
+repair, 10 slew misses by estimate) without diodes first.

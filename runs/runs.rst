@@ -161,7 +161,7 @@ for hold, on clk_core. A dash marks a figure that the stage does not produce.
      - route-5.rst
    * - route-5, post-route repair
      - later commits of this run
-     - Repair round, not finished
+     - Repair round, stopped (DRT-1231 after three access rounds)
      - +0.026 (estimate)
      - 0.000
      - +0.033

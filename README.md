@@ -34,11 +34,12 @@ from its leaf. On the kit's extraction of its routed block, setup at ss is
 -0.269 ns on 17 endpoints (route-4: -1.181 ns on 200), hold holds at every
 corner, 50 pins are over the slew limit (route-4: 99) and the detailed router
 left no marker. The post-route repair's estimate is +0.026 ns with 10 slew
-misses. Its round did not finish in this session: the first attempt stopped
-in antenna repair (GRT-0183 with the trunk's spacing rule on), the second at
-the detailed router (DRT-0352, congested guides after an incremental global
-route that allowed congestion), and the third, with both causes removed,
-was still running when the session's runs ended. Route-5 has no final
+misses. Its round did not finish: the first attempt stopped in antenna
+repair (GRT-0183 with the trunk's spacing rule on), the second at the
+detailed router (DRT-0352, congested guides after an incremental global
+route that allowed congestion), and the third, with both causes removed, at
+the limit of three access rounds (DRT-1231 on pins of unchanged neighbours,
+1,108,704 violations in the first pass of its third route). Route-5 has no final
 database, GDS or sign-off run yet, so the figures below from sign-off are
 route-4's.
 
@@ -121,7 +122,9 @@ bench and the mutants on every landing.
   signoff/pending: setup by 1.181 ns on 200 endpoints before the post-route
   repair, 99 slew and 20 load misses, 92 antenna nets and clock-pin slew on
   15 pins.
-- Route-5's post-route repair round has not finished (see Status). Its
+- Route-5's post-route repair round has not finished (see Status and
+  runs/route-5.rst); the cause of the third attempt's DRT-1231 rounds and
+  of its 1.1 million first-pass violations is not found. Its
   detailed routing took 66 minutes against route-4's 37, since the setup
   repair on the global routes sized 2,640 cells up, most in the
   multiply-add array. The array still sets setup, slew and routing time; if

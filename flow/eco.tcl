@@ -166,30 +166,13 @@ round_place
 round_reroute $report_dir/6_eco_congestion.rpt
 puts [format "report: eco placement and global route took %d s" [expr {[clock seconds] - $step_start}]]
 
+round_antennas_before_route
+write_db $eco_dir/6_eco_groute.odb
+
 set step_start [clock seconds]
-round_route $report_dir/6_eco $eco_dir/6_eco_maze.log
-puts [format "report: eco detailed route and antennas took %d s" [expr {[clock seconds] - $step_start}]]
+round_route_loop $eco_dir/6_eco_groute.odb $eco_dir/6_eco_routed.odb $report_dir/6_eco $eco_dir/6_eco_maze.log
+puts [format "report: eco detailed route, antennas and fill took %d s" [expr {[clock seconds] - $step_start}]]
 
-round_fill
-round_report
-
-# ------------------------------------------------------------------------------
-# Views
-# ------------------------------------------------------------------------------
-
-write_db      $eco_dir/6_final.odb
-write_def     $eco_dir/6_final.def
-write_verilog $eco_dir/6_final.v
-
-# ------------------------------------------------------------------------------
-# Parasitics and report
-# ------------------------------------------------------------------------------
-
-# One SPEF for each corner; 6_final.spef is the slow one
-corner_parasitics $eco_dir/6_final.odb $eco_dir/6_final
-file copy -force $eco_dir/6_final_slow.spef $eco_dir/6_final.spef
-read_corner_parasitics $eco_dir/6_final
-
-corner_report eco
-stage_report eco
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+# The last route session filled the block and counted the round's cells. The
+# views, the extraction at every corner and the report come from the final
+# stage's script in a session of its own (FINAL_INPUT, FINAL_STAGE).

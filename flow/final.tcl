@@ -7,8 +7,18 @@ source flow/stage.tcl
 source flow/round.tcl
 set_thread_count $threads
 
+# The ECO revision runs this script on its own round's result
+set final_input $build_dir/5_3_repair.odb
+set final_stage final
+if {[info exists ::env(FINAL_INPUT)]} {
+    set final_input $::env(FINAL_INPUT)
+}
+if {[info exists ::env(FINAL_STAGE)]} {
+    set final_stage $::env(FINAL_STAGE)
+}
+
 source flow/libraries.tcl
-read_db $build_dir/5_3_repair.odb
+read_db $final_input
 
 # Fill comes from the repair round
 check_placement -verbose
@@ -34,6 +44,6 @@ read_corner_parasitics $build_dir/6_final
 set ::clock_tree_built 1
 read_sdc $func_sdc
 
-corner_report final
-stage_report final
+corner_report $final_stage
+stage_report $final_stage
 report_check_types -max_slew -max_capacitance -max_fanout -violators

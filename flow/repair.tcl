@@ -71,21 +71,12 @@ round_place
 round_reroute $report_dir/5_3_repair_congestion.rpt
 puts [format "report: repair placement and global route took %d s" [expr {[clock seconds] - $step_start}]]
 
+round_antennas_before_route
+write_db $build_dir/5_2_repair.odb
+
 set step_start [clock seconds]
-round_route $report_dir/5_3_repair $build_dir/5_3_repair_maze.log
-puts [format "report: repair detailed route and antennas took %d s" [expr {[clock seconds] - $step_start}]]
+round_route_loop $build_dir/5_2_repair.odb $build_dir/5_3_repair.odb $report_dir/5_3_repair $build_dir/5_3_repair_maze.log
+puts [format "report: repair detailed route, antennas and fill took %d s" [expr {[clock seconds] - $step_start}]]
 
-round_fill
-round_report
-
-write_db $build_dir/5_3_repair.odb
-
-# ------------------------------------------------------------------------------
-# Slack on the new wires
-# ------------------------------------------------------------------------------
-
-corner_parasitics $build_dir/5_3_repair.odb $build_dir/5_3_repair
-read_corner_parasitics $build_dir/5_3_repair
-
-corner_report repair
-stage_report repair
+# The last route session filled the block and counted the round's cells; the
+# final stage extracts the repaired block at every corner and reports it

@@ -15,7 +15,7 @@ set fill_masters {
 set diode_master         sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin 10
 set antenna_rounds_limit 3
-set access_rounds_limit  3
+set access_rounds_limit  4
 
 # ------------------------------------------------------------------------------
 # Parasitics by corner
@@ -196,75 +196,107 @@ proc round_reroute {congestion_report} {
     global_route -end_incremental -congestion_report_file $congestion_report
 }
 
-# A pin that loses its access to a new neighbour stops the router
-# (DRT-1231), also on a net that the round did not touch. That net loses its
-# wires and the route runs again.
-proc route_with_access {arguments} {
-    global round_stage access_rounds_limit
-    set block [ord::get_db_block]
-    for {set attempt 1} {1} {incr attempt} {
-        set start [clock seconds]
-        if {![catch {tee -variable output [list detailed_route {*}$arguments]} message]} {
-            puts [format "report: %s detailed route took %d s" $round_stage [expr {[clock seconds] - $start}]]
-            return
-        }
-        if {![string match *DRT-1231* $message] || $attempt >= $access_rounds_limit} {
-            error $message
-        }
-        foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
-            set pin   [string map {\\ {}} $pin]
-            set split [string last / $pin]
-            set inst  [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-            if {$inst eq "NULL"} {
-                error "$round_stage: no cell for pin $pin"
-            }
-            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                puts "$round_stage: $pin has no access point, [$net getName] is routed again"
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
+# ------------------------------------------------------------------------------
+# Round state across sessions
+# ------------------------------------------------------------------------------
+
+# The round's detailed routes run in sessions of their own (see
+# round_route_loop), which read the snapshot from this file
+proc round_save_state {file} {
+    global round_stage round_cells round_rerouted
+    set channel [open $file w]
+    puts $channel "# Repair round state, written by round_save_state (flow/round.tcl)"
+    foreach name {round_stage round_cells round_rerouted} {
+        puts $channel [list set ::$name [set $name]]
     }
+    close $channel
 }
 
-# Rerouted long nets can break the antenna rule again, so diodes and routing
-# repeat a few times. Each route stops at iteration 30: past that, the router
-# only repeats a marker that it cannot clear (the base's met1 spacing marker
-# at the keep-out corner held it there for 20 minutes a route).
-proc round_route {report_prefix maze_log} {
-    global round_stage diode_master antenna_ratio_margin antenna_rounds_limit
+proc round_load_state {file} {
+    source $file
+}
+
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+
+# Nets that broke the antenna rule before the round get their diodes on the
+# round's global routes, ahead of the first detailed route, so that one route
+# serves the repair and them. Run route-4 left 92 such nets after detailed
+# routing.
+proc round_antennas_before_route {} {
+    global round_stage diode_master antenna_ratio_margin
+    set violations [check_antennas]
+    if {$violations > 0} {
+        set locked [lock_unchanged]
+        repair_antennas $diode_master -ratio_margin $antenna_ratio_margin
+        unlock $locked
+    }
+    puts "report: $round_stage nets over the antenna rule before routing $violations"
+}
+
+# Each detailed route of the round runs in a new session
+# (flow/round_route.tcl) on the database that the last one wrote. A route
+# that stops with DRT-1231 (a pin without access point, on pins of unchanged
+# neighbours of the repair in run route-5) leaves the router's own copy of
+# the design without the wires of the workers that were running: in run
+# route-5 a second route in the same session then counted 1,108,704
+# violations after its first pass. The session that meets DRT-1231 therefore
+# takes the wires off those pins' nets in the database, which the router had
+# not yet written, writes it and ends; the next session routes from there.
+# Exit codes of a session: 0 routed and finished, 3 stopped at DRT-1231.
+proc round_route_loop {db_in db_out report_prefix maze_log} {
+    global round_stage threads access_rounds_limit
+    set state ${report_prefix}_state.tcl
+    round_save_state $state
     file delete {*}[glob -nocomplain ${report_prefix}_drc.rpt*]
 
-    set arguments [list \
-        -output_drc            ${report_prefix}_drc.rpt \
-        -output_maze           $maze_log \
-        -drc_report_iter_step  5 \
-        -droute_end_iter       30 \
-        -verbose               1]
-
-    # Nets that broke the rule before the round get their diodes ahead of the
-    # first route, so that one route serves the repair and them. Run route-4
-    # left 92 such nets after detailed routing.
-    if {[check_antennas] > 0} {
-        set locked [lock_unchanged]
-        repair_antennas $diode_master -ratio_margin $antenna_ratio_margin
-        unlock $locked
+    file delete ${report_prefix}_antenna_rounds.txt
+    set access_rounds 0
+    set db            $db_in
+    for {set attempt 1} {1} {incr attempt} {
+        set next [file rootname $db_out]_attempt$attempt.odb
+        set log  ${report_prefix}_route$attempt.log
+        set start [clock seconds]
+        set ::env(ROUND_STATE)          $state
+        set ::env(ROUND_DB)             $db
+        set ::env(ROUND_NEXT_DB)        $next
+        set ::env(ROUND_OUT_DB)         $db_out
+        set ::env(ROUND_REPORT)         $report_prefix
+        set ::env(ROUND_MAZE)           $maze_log
+        set status [catch {exec openroad -no_init -exit -threads $threads flow/round_route.tcl >& $log} message options]
+        foreach name [array names ::env ROUND_*] {
+            unset ::env($name)
+        }
+        set code 0
+        if {$status} {
+            lassign [dict get $options -errorcode] kind pid child_code
+            if {$kind ne "CHILDSTATUS"} {
+                error "$round_stage: route session $attempt did not run ($message)"
+            }
+            set code $child_code
+        }
+        if {![catch {exec grep {^report:} $log} lines]} {
+            puts $lines
+        }
+        puts [format "report: %s route session %d ended with code %d after %d s" \
+            $round_stage $attempt $code [expr {[clock seconds] - $start}]]
+        switch -- $code {
+            0 {
+                return
+            }
+            3 {
+                incr access_rounds
+                if {$access_rounds > $access_rounds_limit} {
+                    error "$round_stage: DRT-1231 in $access_rounds routes, see $log"
+                }
+            }
+            default {
+                error "$round_stage: route session $attempt failed with code $code, see $log"
+            }
+        }
+        set db $next
     }
-
-    route_with_access $arguments
-
-    set antenna_rounds 0
-    while {[check_antennas] > 0 && $antenna_rounds < $antenna_rounds_limit} {
-        set locked [lock_unchanged]
-        repair_antennas $diode_master -ratio_margin $antenna_ratio_margin
-        unlock $locked
-        route_with_access $arguments
-        incr antenna_rounds
-    }
-
-    check_antennas -report_file ${report_prefix}_antennas.rpt
-    puts "report: $round_stage antenna rounds $antenna_rounds, nets over the antenna rule [check_antennas]"
-    puts "report: $round_stage DRC markers [marker_count ${report_prefix}_drc.rpt]"
 }
 
 # ------------------------------------------------------------------------------

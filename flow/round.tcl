@@ -17,6 +17,20 @@ set antenna_ratio_margin 10
 set antenna_rounds_limit 3
 set access_rounds_limit  4
 
+# With round_reroute_all set, every signal wire is removed once the repair
+# has placed its cells, and the round's detailed route routes the whole
+# block from the global routes, as the detailed-route stage does from
+# 5_1_groute.odb (139.7 minutes in run route-6). Off by default: in run
+# route-6 a route on the unchanged routed block, read into a new session,
+# counted no violation in its first pass, while the same route on the
+# round's database counted 496,684 and met DRT-1231 on the outputs of clock
+# buffers; that database differs from the routed block by the repair's
+# cells, its rerouted nets, and the 73 clock trunk nets whose spacing rule
+# the round had taken off while keeping their wires. Those nets now lose
+# their wires too (round_begin, round_reroute). If the round's route still
+# fails, this setting is the next step.
+set round_reroute_all 0
+
 # ------------------------------------------------------------------------------
 # Parasitics by corner
 # ------------------------------------------------------------------------------
@@ -97,19 +111,22 @@ proc net_pins {block} {
 }
 
 proc round_begin {stage} {
-    global round_stage round_cells round_pins
+    global round_stage round_cells round_pins round_ndr_nets
     set round_stage $stage
     set block [ord::get_db_block]
     remove_fillers
     set round_cells [cell_states $block]
     set round_pins  [net_pins $block]
-    # The clock trunk's spacing rule has done its work once the trunk is
-    # routed. Kept on, it stopped the round's antenna repair in run route-5
-    # (GRT-0183, heap underflow in 3D maze routing, just after GRT-0273 had
-    # dropped the rule on a trunk net); unchanged nets keep their wires.
+    # The clock trunk's spacing rule comes off: kept on, it stopped the
+    # round's antenna repair in run route-5 (GRT-0183, heap underflow in 3D
+    # maze routing, just after GRT-0273 had dropped the rule on a trunk net).
+    # The trunk nets then lose their wires, drawn to the rule, and are routed
+    # again without it (round_reroute).
+    set round_ndr_nets {}
     foreach net [$block getNets] {
         if {[$net getNonDefaultRule] ne "NULL"} {
             $net setNonDefaultRule NULL
+            lappend round_ndr_nets [$net getName]
         }
     }
     global_route -start_incremental -allow_congestion
@@ -154,13 +171,19 @@ proc round_place {} {
 # Routing
 # ------------------------------------------------------------------------------
 
-# A net loses its wires when its pins changed or a cell on it was added,
-# resized, moved or turned. Nets to the block's pins keep theirs otherwise:
-# the router misread its own wire at a die-edge pin (DRT-1010) only after an
-# extraction in the same session, which no longer happens.
+# With round_reroute_all every signal net loses its wires. Otherwise a net
+# loses them when its pins changed, a cell on it was added, resized, moved
+# or turned, or the round took its spacing rule off; the count of such nets is reported either way. Nets to the
+# block's pins are treated as the others: the router misread its own wire at
+# a die-edge pin (DRT-1010) only after an extraction in the same session,
+# which no longer happens.
 proc round_reroute {congestion_report} {
-    global round_cells round_pins round_rerouted
+    global round_cells round_pins round_rerouted round_reroute_all round_ndr_nets
     set block [ord::get_db_block]
+    set ndr_nets [dict create]
+    foreach name $round_ndr_nets {
+        dict set ndr_nets $name 1
+    }
 
     set changed_cells [dict create]
     dict for {name state} [cell_states $block] {
@@ -176,7 +199,8 @@ proc round_reroute {congestion_report} {
             continue
         }
         set name    [$net getName]
-        set changed [expr {![dict exists $round_pins $name] || [dict get $round_pins $name] ne [dict get $pins_now $name]}]
+        set changed [expr {![dict exists $round_pins $name] || [dict get $round_pins $name] ne [dict get $pins_now $name]
+                           || [dict exists $ndr_nets $name]}]
         if {!$changed} {
             foreach iterm [$net getITerms] {
                 if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
@@ -185,7 +209,7 @@ proc round_reroute {congestion_report} {
                 }
             }
         }
-        if {$changed && [$net getWire] ne "NULL"} {
+        if {($changed || $round_reroute_all) && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
         incr round_rerouted $changed
@@ -236,14 +260,14 @@ proc round_antennas_before_route {} {
 }
 
 # Each detailed route of the round runs in a new session
-# (flow/round_route.tcl) on the database that the last one wrote. A route
-# that stops with DRT-1231 (a pin without access point, on pins of unchanged
-# neighbours of the repair in run route-5) leaves the router's own copy of
-# the design without the wires of the workers that were running: in run
-# route-5 a second route in the same session then counted 1,108,704
-# violations after its first pass. The session that meets DRT-1231 therefore
-# takes the wires off those pins' nets in the database, which the router had
-# not yet written, writes it and ends; the next session routes from there.
+# (flow/round_route.tcl) on the database that the last one wrote, so that a
+# route that stops with DRT-1231 (a pin without access point) is retried
+# from the database as written and not from the router's own copy, which
+# the stopped workers leave without their wires. The session that meets
+# DRT-1231 takes the wires off those pins' nets, writes the database and
+# ends; the next session routes from there. (Run route-6 showed that the
+# large first-pass counts of route-5's third route came from routing over
+# read wires at all, not from that copy; see round_reroute_all.)
 # Exit codes of a session: 0 routed and finished, 3 stopped at DRT-1231.
 proc round_route_loop {db_in db_out report_prefix maze_log} {
     global round_stage threads access_rounds_limit

@@ -169,3 +169,23 @@ for hold, on clk_core. A dash marks a figure that the stage does not produce.
      - \-
      - \-
      - route-5.rst
+   * - route-6
+     - 80694fe
+     - Detailed route, rebuilt from synthesis on a new machine (route-5's figures repeated)
+     - -0.269 (extracted)
+     - -1.910
+     - +0.033 (extracted, ff)
+     - 4, 0 after repair
+     - 0 (router)
+     - 2.570
+     - route-6.rst
+   * - route-6, post-route repair
+     - 98de3dc
+     - Repair round, route sessions stopped (DRT-1231 in three sessions, about 500,000 first-pass violations)
+     - +0.026 (estimate)
+     - 0.000
+     - +0.033
+     - \-
+     - \-
+     - \-
+     - route-6.rst

@@ -1,0 +1,184 @@
+==========================================================================================================
+Run route-6: the block rebuilt from synthesis, the repair round's routes in sessions of their own
+==========================================================================================================
+
+This run rebuilt the block from synthesis on a new machine of the same kind,
+with the committed flow of commit 80694fe through detailed routing (8
+threads for every stage), and then started the post-route repair stage with
+the round's detailed routes moved into sessions of their own (this run's
+commit).
+
+Rebuild
+=======
+
+Every stage through detailed routing repeated run route-5's figures
+exactly, as a pinned thread count should:
+
+::
+
+    report: cts clk_core slow setup WNS -0.103 ns TNS -0.336 ns (6 failing endpoints)
+    report: cts clk_core fast hold worst 0.050 ns TNS 0.000 ns (0 failing endpoints)
+    report: cts clk_core arrival mean 4.170 ns, from 3.744 to 4.670 ns over 3617 registers
+    report: groute overflowing routing cells 4
+    report: groute_design clk_core slow setup WNS -1.770 ns TNS -219.509 ns (465 failing endpoints)
+    report: groute_setup_1 clk_core slow setup WNS -0.144 ns TNS -0.544 ns (8 failing endpoints)
+    report: groute_setup_2 clk_core slow setup WNS 0.002 ns TNS 0.000 ns (0 failing endpoints)
+    report: groute antenna diodes 2729
+    report: groute antenna violations after repair 0
+    report: groute clk_core slow setup WNS -0.023 ns TNS -0.023 ns (1 failing endpoints)
+    report: groute cells 128748 area 791335 um2
+
+The same work took longer on this machine. Wall-clock times, 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Route-6
+     - Route-5
+   * - Synthesis
+     - 4.3 min
+     - (not rebuilt)
+   * - Placement
+     - 42.4 min
+     - (not rebuilt)
+   * - Clock tree
+     - 11.4 min
+     - (about the same, not recorded)
+   * - Global route
+     - 31.8 min
+     - (not recorded)
+   * - Setup repair on the global routes
+     - 1,520 s
+     - 617 s
+   * - Detailed route
+     - 139.7 min
+     - 66 min
+
+The detailed router's violation counts after its passes were those of
+route-5 (83,681, 60,734, 57,900, then 15,011, 3,338 and fewer).
+
+The round's detailed routes in sessions of their own
+====================================================
+
+Route-5's third repair attempt stopped with DRT-1231 (a pin without access
+point) on pins of unchanged neighbours of the repair, and its third route
+in the same session counted 1,108,704 violations after its first pass. The
+router raises DRT-1231 from inside a worker, while it builds the pins of one
+routing box, when none of a pin's access points lies in the box; the
+workers running at that moment never return their wires to the router's
+own copy of the design. That copy was the first suspect for the counts.
+
+The round (flow/round.tcl, flow/round_route.tcl, commit 98de3dc) was
+changed to run each detailed route in a new openroad session that reads the
+database written before it:
+
+- The repair session repairs, legalizes, routes the changed nets globally,
+  repairs the antenna violations on those global routes, and writes
+  ``5_2_repair.odb`` with the round's snapshot.
+- Each route session runs ``detailed_route``. If it stops with DRT-1231, it
+  takes the wires off the nets of the pins named (and off nets that got
+  diodes since its last finished route), writes the database and ends with
+  code 3; the next session routes from there, up to four such sessions.
+- After a finished route, antenna violations get diodes with unchanged cells
+  locked, and a route again in the same session, up to three diode rounds.
+- The last session fills the block, counts the cells added, resized and
+  moved, and writes ``5_3_repair.odb``; the final stage's script extracts
+  and reports it, for the ECO revision too.
+
+Result of the repair stage
+==========================
+
+The repair session repeated route-5's figures:
+
+::
+
+    report: route_extracted clk_core slow setup WNS -0.269 ns TNS -1.910 ns (17 failing endpoints)
+    report: route_extracted clk_core fast hold WNS 0.033 ns TNS 0.000 ns (0 failing endpoints)
+    report: route_extracted pins over the slew limit 50
+    report: repair_estimate clk_core slow setup WNS 0.026 ns TNS 0.000 ns (0 failing endpoints)
+    report: repair_estimate pins over the slew limit 10
+    report: repair of slew and timing took 99 s
+    report: repair placement and global route took 147 s
+    report: repair nets over the antenna rule before routing 75
+
+The antenna repair on the round's global routes placed 296 diodes. The route
+sessions:
+
+::
+
+    report: repair clkbuf_leaf_237_clk_core_regs/X has no access point, clknet_leaf_237_clk_core_regs is routed again
+    report: repair clkbuf_leaf_164_clk_core_regs/X has no access point, clknet_leaf_164_clk_core_regs is routed again
+    report: repair clkbuf_6_26__f_clk_core_regs/X has no access point, clknet_6_26__leaf_clk_core_regs is routed again
+    report: repair _173986_/Y has no access point, _077992_ is routed again
+    report: repair delaybuf_2_clk_core/X has no access point, delaynet_2_clk_core is routed again
+    report: repair route session 1 ended with code 3 after 500 s
+    report: repair route session 2 ended with code 3 after 741 s
+
+Session 3 stopped with DRT-1231 on ``load_slew56941/X`` and
+``clkbuf_1_0__f_u_config.u_conv_limit_gate.gclk/X`` (route-5's third-route
+pins again) after 856 s, and a fourth session was running when the session
+that ran this run had to end; it was stopped there, so the stage wrote no
+``5_3_repair.odb``.
+
+The five nets of session 1 are the pins of route-5's first route again; none
+of them carries a diode of the round (checked on ``5_2_repair.odb``: 9, 11,
+14, 2 and 2 pins, no diode). Session 2, a new session, counted 192,998,
+323,011 and then 496,684 violations at 30, 60 and 80% of its first pass, and
+session 3 321,820 and 493,875 at 60 and 80%. A new session therefore does not
+remove the large first-pass counts of route-5's third route: the router's
+in-memory copy was not their cause.
+
+Probe: the routed block alone
+=============================
+
+``detailed_route`` (4 threads, ``-droute_end_iter 1``, the flow's libraries
+and routing layers) on ``5_route.odb`` itself, the unchanged routed block,
+read into a new session:
+
+::
+
+    Completing 100% with 0 violations.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 00:12:53, elapsed time = 00:03:25
+
+The router keeps the wires that it reads. What breaks the round's route is
+in the round's database. Counted on both databases in new sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Cells PLACED / LOCKED
+     - Nets with wires / without
+     - Nets with a non-default rule
+   * - 5_route.odb
+     - 131,477 / 46,517
+     - 128,649 / 177
+     - 73
+   * - 5_2_repair.odb
+     - 131,825 / 46,517
+     - 128,435 / 443
+     - 0
+
+Besides the repair's 348 cells and 266 rerouted nets, the round's database
+has the 73 clock trunk nets without their spacing rule but with their wires,
+drawn to it. Five of the eight pins that stopped a route are outputs of
+clock-tree cells (``clkbuf_leaf_237``, ``clkbuf_leaf_164``,
+``clkbuf_6_26__f``, ``delaybuf_2_clk_core`` and the buffer after
+``u_conv_limit_gate``); whether the other three lie beside trunk wires was
+not checked. The trunk nets are the leading suspect; that was not tested in
+this run.
+
+Change for the next run
+=======================
+
+- The trunk nets whose spacing rule the round takes off lose their wires as
+  well, and are routed again without the rule (flow/round.tcl, round_begin
+  and round_reroute). They keep their global routes.
+- If the round's route still fails, ``round_reroute_all`` takes the wires off
+  every signal net after the repair, so that the round routes the whole block
+  from its global routes as the detailed-route stage does (139.7 minutes on
+  this machine). It is off by default.
+
+Neither change has run yet.

@@ -39,9 +39,21 @@ repair (GRT-0183 with the trunk's spacing rule on), the second at the
 detailed router (DRT-0352, congested guides after an incremental global
 route that allowed congestion), and the third, with both causes removed, at
 the limit of three access rounds (DRT-1231 on pins of unchanged neighbours,
-1,108,704 violations in the first pass of its third route). Route-5 has no final
-database, GDS or sign-off run yet, so the figures below from sign-off are
-route-4's.
+1,108,704 violations in the first pass of its third route).
+
+Run route-6 (record runs/route-6.rst) rebuilt the block from synthesis on a
+new machine with route-5's flow and repeated every figure of route-5 through
+detailed routing exactly, in about twice the time (detailed routing 139.7
+minutes against 66). Its repair stage ran each detailed route of the round
+in a session of its own (commit 98de3dc). The route sessions stopped with
+DRT-1231 as route-5's routes had, on the same pins, and each counted about
+half a million violations in its first pass. A probe routed the unchanged
+routed block in a new session with no violation, so the cause lies in the
+round's database; its leading suspect is the 73 clock trunk nets whose
+spacing rule the round takes off while keeping their wires. The round now
+takes those wires off too; that change has not run. The round still has no
+finished result, and route-6 has no final database, GDS or sign-off run, so
+the figures below from sign-off are route-4's.
 
 The targets and the measured results are given in the following table. Each
 figure names the commit and the run that produced it.
@@ -122,11 +134,18 @@ bench and the mutants on every landing.
   signoff/pending: setup by 1.181 ns on 200 endpoints before the post-route
   repair, 99 slew and 20 load misses, 92 antenna nets and clock-pin slew on
   15 pins.
-- Route-5's post-route repair round has not finished (see Status and
-  runs/route-5.rst); the cause of the third attempt's DRT-1231 rounds and
-  of its 1.1 million first-pass violations is not found. Its
-  detailed routing took 66 minutes against route-4's 37, since the setup
-  repair on the global routes sized 2,640 cells up, most in the
+- The post-route repair round has not finished in runs route-5 and
+  route-6 (see Status, runs/route-5.rst and runs/route-6.rst). Its detailed
+  routes stop with DRT-1231 on outputs of clock-tree cells and other
+  unchanged cells, and count about half a million violations in their first
+  pass, while the unchanged routed block routes in a new session with none.
+  The round now also removes the wires of the trunk nets whose spacing rule
+  it takes off (not yet run); if its route still fails, `round_reroute_all`
+  in flow/round.tcl routes the whole block again from its global routes
+  (about 140 minutes on route-6's machine). With the rule off, the trunk is
+  routed without its wider spacing.
+  Detailed routing took 66 minutes in route-5 against route-4's 37, since
+  the setup repair on the global routes sized 2,640 cells up, most in the
   multiply-add array. The array still sets setup, slew and routing time; if
   the routed block still misses at sign-off, the next steps are a lower
   placement density over the array and then retiming its partial products

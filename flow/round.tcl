@@ -17,19 +17,17 @@ set antenna_ratio_margin 10
 set antenna_rounds_limit 3
 set access_rounds_limit  4
 
-# With round_reroute_all set, every signal wire is removed once the repair
-# has placed its cells, and the round's detailed route routes the whole
+# Every signal wire is removed once the repair has placed its cells
+# (round_reroute_all), and the round's detailed route routes the whole
 # block from the global routes, as the detailed-route stage does from
-# 5_1_groute.odb (139.7 minutes in run route-6). Off by default: in run
-# route-6 a route on the unchanged routed block, read into a new session,
-# counted no violation in its first pass, while the same route on the
-# round's database counted 496,684 and met DRT-1231 on the outputs of clock
-# buffers; that database differs from the routed block by the repair's
-# cells, its rerouted nets, and the 73 clock trunk nets whose spacing rule
-# the round had taken off while keeping their wires. Those nets now lose
-# their wires too (round_begin, round_reroute). If the round's route still
-# fails, this setting is the next step.
-set round_reroute_all 0
+# 5_1_groute.odb (139.7 minutes in run route-6). In run route-6 a route on
+# the unchanged routed block, read into a new session, counted no violation
+# in its first pass, while routes on the round's database met DRT-1231 on the
+# same five pins (outputs of clock-tree cells and one logic cell) and counted
+# about half a million violations. Taking the wires off the 73 trunk nets
+# whose spacing rule the round removes did not change the five pins. Not yet
+# run with this setting.
+set round_reroute_all 1
 
 # ------------------------------------------------------------------------------
 # Parasitics by corner

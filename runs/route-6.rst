@@ -170,15 +170,24 @@ clock-tree cells (``clkbuf_leaf_237``, ``clkbuf_leaf_164``,
 not checked. The trunk nets are the leading suspect; that was not tested in
 this run.
 
+Second attempt: trunk nets routed again
+=======================================
+
+The round was changed to take the wires off the trunk nets whose spacing
+rule it removes (commit 2aec54d), and the repair stage was run again from
+``5_route.odb``. Its repair matched the first attempt's within the noise of
+the changed routes (86 s of repair, 130 s of placement and global route, 72
+nets over the antenna rule before routing against 75), and its first route
+session met DRT-1231 on the same five pins as before. The trunk nets are
+therefore not the cause of DRT-1231. The attempt was stopped in that first
+route, when the session that ran this run had to end.
+
 Change for the next run
 =======================
 
-- The trunk nets whose spacing rule the round takes off lose their wires as
-  well, and are routed again without the rule (flow/round.tcl, round_begin
-  and round_reroute). They keep their global routes.
-- If the round's route still fails, ``round_reroute_all`` takes the wires off
-  every signal net after the repair, so that the round routes the whole block
-  from its global routes as the detailed-route stage does (139.7 minutes on
-  this machine). It is off by default.
-
-Neither change has run yet.
+The round now takes the wires off every signal net once the repair has
+placed its cells (``round_reroute_all`` in flow/round.tcl), keeps the global
+routes, and routes the whole block from them in its route session, as the
+detailed-route stage routes it from 5_1_groute.odb without DRT-1231. On this
+machine that costs about as much as the detailed-route stage (139.7
+minutes). This setting has not yet run.

@@ -189,3 +189,13 @@ for hold, on clk_core. A dash marks a figure that the stage does not produce.
      - \-
      - \-
      - route-6.rst
+   * - route-6, post-route repair, second attempt
+     - 2aec54d
+     - Repair round with the trunk nets routed again, first route session met DRT-1231 on the same five pins (stopped)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - route-6.rst

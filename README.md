@@ -49,9 +49,10 @@ in a session of its own (commit 98de3dc). The route sessions stopped with
 DRT-1231 as route-5's routes had, on the same pins, and each counted about
 half a million violations in its first pass. A probe routed the unchanged
 routed block in a new session with no violation, so the cause lies in the
-round's database; its leading suspect is the 73 clock trunk nets whose
-spacing rule the round takes off while keeping their wires. The round now
-takes those wires off too; that change has not run. The round still has no
+round's database. Taking the wires off the 73 clock trunk nets whose
+spacing rule the round removes left the same five DRT-1231 pins. The round
+now routes the whole block again from its global routes after the repair;
+that setting has not run. The round still has no
 finished result, and route-6 has no final database, GDS or sign-off run, so
 the figures below from sign-off are route-4's.
 
@@ -139,11 +140,11 @@ bench and the mutants on every landing.
   routes stop with DRT-1231 on outputs of clock-tree cells and other
   unchanged cells, and count about half a million violations in their first
   pass, while the unchanged routed block routes in a new session with none.
-  The round now also removes the wires of the trunk nets whose spacing rule
-  it takes off (not yet run); if its route still fails, `round_reroute_all`
-  in flow/round.tcl routes the whole block again from its global routes
-  (about 140 minutes on route-6's machine). With the rule off, the trunk is
-  routed without its wider spacing.
+  Taking the wires off the trunk nets whose spacing rule the round removes
+  did not help. The round now removes every signal wire after the repair
+  and routes the whole block from its global routes (`round_reroute_all` in
+  flow/round.tcl; about 140 minutes on route-6's machine), which has not yet
+  run. The trunk is then routed without its wider spacing.
   Detailed routing took 66 minutes in route-5 against route-4's 37, since
   the setup repair on the global routes sized 2,640 cells up, most in the
   multiply-add array. The array still sets setup, slew and routing time; if

@@ -17,17 +17,31 @@ set antenna_ratio_margin 10
 set antenna_rounds_limit 3
 set access_rounds_limit  4
 
-# Every signal wire is removed once the repair has placed its cells
-# (round_reroute_all), and the round's detailed route routes the whole
-# block from the global routes, as the detailed-route stage does from
-# 5_1_groute.odb (139.7 minutes in run route-6). In run route-6 a route on
-# the unchanged routed block, read into a new session, counted no violation
-# in its first pass, while routes on the round's database met DRT-1231 on the
-# same five pins (outputs of clock-tree cells and one logic cell) and counted
-# about half a million violations. Taking the wires off the 73 trunk nets
-# whose spacing rule the round removes did not change the five pins. Not yet
-# run with this setting.
+# Every signal wire is removed once the repair has placed its cells and the
+# changed nets have their global routes (round_reroute_all), and the round's
+# detailed route routes the whole block from the global routes, as the
+# detailed-route stage does from 5_1_groute.odb (139.7 minutes in run
+# route-6). In run route-6 a route on the unchanged routed block, read into a
+# new session, counted no violation in its first pass, while routes on the
+# round's database met DRT-1231 on the same five pins (outputs of clock-tree
+# cells and one logic cell) and counted about half a million violations.
+# Taking the wires off the 73 trunk nets whose spacing rule the round removes
+# did not change the five pins. The wires come off after the incremental
+# global route: taken off before it, in route-6's third attempt, the
+# incremental global route was still maze-routing changed nets (a stack
+# sample of the session) after 20 minutes, against 147 s for placement and
+# global route when only the changed nets had lost their wires.
 set round_reroute_all 1
+
+# The global router's reserves by layer, those of the global-route stage
+# (flow/route.tcl, flow/groute_repair.tcl), so that the round's incremental
+# routes see the capacities that the block's global routes were made with
+set round_layer_adjustments {
+    met1  0.45
+    met2  0.35
+    met3  0.10
+    met4  0.10
+}
 
 # ------------------------------------------------------------------------------
 # Parasitics by corner
@@ -109,8 +123,11 @@ proc net_pins {block} {
 }
 
 proc round_begin {stage} {
-    global round_stage round_cells round_pins round_ndr_nets
+    global round_stage round_cells round_pins round_ndr_nets round_layer_adjustments
     set round_stage $stage
+    foreach {layer adjustment} $round_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
     set block [ord::get_db_block]
     remove_fillers
     set round_cells [cell_states $block]
@@ -169,14 +186,15 @@ proc round_place {} {
 # Routing
 # ------------------------------------------------------------------------------
 
-# With round_reroute_all every signal net loses its wires. Otherwise a net
-# loses them when its pins changed, a cell on it was added, resized, moved
-# or turned, or the round took its spacing rule off; the count of such nets is reported either way. Nets to the
-# block's pins are treated as the others: the router misread its own wire at
-# a die-edge pin (DRT-1010) only after an extraction in the same session,
-# which no longer happens.
+# A net loses its wires when its pins changed, a cell on it was added,
+# resized, moved or turned, or the round took its spacing rule off; the count
+# of such nets is reported. Nets to the block's pins are treated as the
+# others: the router misread its own wire at a die-edge pin (DRT-1010) only
+# after an extraction in the same session, which no longer happens. With
+# round_reroute_all every other signal net loses its wires once the global
+# router has routed the changed ones, and keeps its global route.
 proc round_reroute {congestion_report} {
-    global round_cells round_pins round_rerouted round_reroute_all round_ndr_nets
+    global round_stage round_cells round_pins round_rerouted round_reroute_all round_ndr_nets
     set block [ord::get_db_block]
     set ndr_nets [dict create]
     foreach name $round_ndr_nets {
@@ -207,7 +225,7 @@ proc round_reroute {congestion_report} {
                 }
             }
         }
-        if {($changed || $round_reroute_all) && [$net getWire] ne "NULL"} {
+        if {$changed && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
         incr round_rerouted $changed
@@ -216,6 +234,17 @@ proc round_reroute {congestion_report} {
     # The round's routes must leave no overflow: with -allow_congestion here
     # the detailed router refused the guides (DRT-0352, run route-5)
     global_route -end_incremental -congestion_report_file $congestion_report
+
+    if {$round_reroute_all} {
+        set released 0
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr released
+            }
+        }
+        puts "report: $round_stage wires taken off $released more nets, routed again from their global routes"
+    }
 }
 
 # ------------------------------------------------------------------------------

@@ -17,31 +17,18 @@ set antenna_ratio_margin 10
 set antenna_rounds_limit 3
 set access_rounds_limit  4
 
-# Every signal wire is removed once the repair has placed its cells and the
-# changed nets have their global routes (round_reroute_all), and the round's
-# detailed route routes the whole block from the global routes, as the
-# detailed-route stage does from 5_1_groute.odb (139.7 minutes in run
-# route-6). In run route-6 a route on the unchanged routed block, read into a
-# new session, counted no violation in its first pass, while routes on the
-# round's database met DRT-1231 on the same five pins (outputs of clock-tree
-# cells and one logic cell) and counted about half a million violations.
-# Taking the wires off the 73 trunk nets whose spacing rule the round removes
-# did not change the five pins. The wires come off after the incremental
-# global route: taken off before it, in route-6's third attempt, the
-# incremental global route was still maze-routing changed nets (a stack
-# sample of the session) after 20 minutes, against 147 s for placement and
-# global route when only the changed nets had lost their wires.
+# Every signal wire is removed once the repair has placed its cells, the
+# changed nets have their global routes and the antennas on those routes have
+# their diodes (round_reroute_all), and the round's detailed route routes the
+# whole block from the global routes, as the detailed-route stage does from
+# 5_1_groute.odb. In run route-6, routes over the wires that the round kept
+# met DRT-1231 (a pin without access point) on the outputs of unchanged
+# clock-tree and logic cells and counted about half a million violations in
+# their first pass. They did so with the wires of every net whose global route
+# the incremental router had changed taken off too (1,583 nets). With every
+# signal wire off, the same database routed past the point where those routes
+# had stopped.
 set round_reroute_all 1
-
-# The global router's reserves by layer, those of the global-route stage
-# (flow/route.tcl, flow/groute_repair.tcl), so that the round's incremental
-# routes see the capacities that the block's global routes were made with
-set round_layer_adjustments {
-    met1  0.45
-    met2  0.35
-    met3  0.10
-    met4  0.10
-}
 
 # ------------------------------------------------------------------------------
 # Parasitics by corner
@@ -123,11 +110,8 @@ proc net_pins {block} {
 }
 
 proc round_begin {stage} {
-    global round_stage round_cells round_pins round_ndr_nets round_layer_adjustments
+    global round_stage round_cells round_pins round_ndr_nets
     set round_stage $stage
-    foreach {layer adjustment} $round_layer_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
     set block [ord::get_db_block]
     remove_fillers
     set round_cells [cell_states $block]
@@ -190,9 +174,9 @@ proc round_place {} {
 # resized, moved or turned, or the round took its spacing rule off; the count
 # of such nets is reported. Nets to the block's pins are treated as the
 # others: the router misread its own wire at a die-edge pin (DRT-1010) only
-# after an extraction in the same session, which no longer happens. With
-# round_reroute_all every other signal net loses its wires once the global
-# router has routed the changed ones, and keeps its global route.
+# after an extraction in the same session, which no longer happens. The wires
+# come off ahead of the incremental global route's end: all of them taken off
+# there (run route-6) kept that route maze-routing for more than 20 minutes.
 proc round_reroute {congestion_report} {
     global round_stage round_cells round_pins round_rerouted round_reroute_all round_ndr_nets
     set block [ord::get_db_block]
@@ -232,19 +216,28 @@ proc round_reroute {congestion_report} {
     }
 
     # The round's routes must leave no overflow: with -allow_congestion here
-    # the detailed router refused the guides (DRT-0352, run route-5)
+    # the detailed router refused the guides (DRT-0352, run route-5). They
+    # keep the router's default reserves: with the global-route stage's, the
+    # incremental route after the antenna diodes stopped with GRT-0232 (run
+    # route-6).
     global_route -end_incremental -congestion_report_file $congestion_report
+}
 
-    if {$round_reroute_all} {
-        set released 0
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr released
-            }
-        }
-        puts "report: $round_stage wires taken off $released more nets, routed again from their global routes"
+# The rest of the signal wires come off after the antenna repair on the
+# global routes, which checks the kept nets on their wires
+proc round_release_wires {} {
+    global round_stage round_reroute_all
+    if {!$round_reroute_all} {
+        return
     }
+    set released 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr released
+        }
+    }
+    puts "report: $round_stage wires taken off $released more nets, routed again from their global routes"
 }
 
 # ------------------------------------------------------------------------------

@@ -182,12 +182,76 @@ session met DRT-1231 on the same five pins as before. The trunk nets are
 therefore not the cause of DRT-1231. The attempt was stopped in that first
 route, when the session that ran this run had to end.
 
-Change for the next run
-=======================
+Third attempt: every wire off before the incremental global route
+=================================================================
 
-The round now takes the wires off every signal net once the repair has
-placed its cells (``round_reroute_all`` in flow/round.tcl), keeps the global
-routes, and routes the whole block from them in its route session, as the
-detailed-route stage routes it from 5_1_groute.odb without DRT-1231. On this
-machine that costs about as much as the detailed-route stage (139.7
-minutes). This setting has not yet run.
+With ``round_reroute_all`` (commit 68b0c16) the round took the wires off
+every signal net before ``global_route -end_incremental``. That route was
+still running after 20 minutes, single-threaded, where the first attempts had
+needed 147 s for legalization and global route together; a stack sample of
+the session showed it in the global router's maze routing of its changed
+nets (``updateDirtyRoutes``). The attempt was stopped there.
+
+Fourth attempt: the global-route stage's reserves
+=================================================
+
+The round then took the wires off after the incremental route, and set the
+global-route stage's layer reserves (met1 0.45, met2 0.35, met3 and met4
+0.10) for its incremental routes (commit 326672f). Legalization and global
+route took 146 s. The antenna check, now on the global routes of every net,
+found 384 nets over the rule; the repair added 118 jumpers on 88 nets and
+506 diodes, and its incremental route stopped:
+
+::
+
+    [INFO GRT-0015] Inserted 506 diodes.
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+Probes on the second attempt's database
+=======================================
+
+The guides of every net in ``5_route.odb`` and in the second attempt's
+``5_2_repair.odb`` were compared. The incremental global route had changed
+the guides of 1,793 nets, 1,583 of which had kept their wires. Four of the
+five nets of the first DRT-1231 pins were among them
+(``clknet_leaf_164_clk_core_regs``, ``clknet_6_26__leaf_clk_core_regs``,
+``_077992_``, ``delaynet_2_clk_core``); ``clknet_leaf_237_clk_core_regs``
+was not, though a neighbouring register of its buffer had been resized and
+moved by one site.
+
+Two routes (``detailed_route -droute_end_iter 3``) ran on that database in new
+sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wires taken off
+     - Result
+   * - the 1,583 nets whose guides had changed
+     - DRT-1231 on ``clkbuf_leaf_237_clk_core_regs/X`` at the start of the
+       first pass
+   * - every signal net (128,434)
+     - no DRT-1231; 10% of the first pass with 0 violations, where the
+       earlier routes had stopped, then stopped to free the machine
+
+The wires kept from the block's own detailed route are therefore what the
+router cannot take beside the round's changes, and the changed guides are
+not the whole cause. Why the pins of unchanged cells lose their access
+points was not found.
+
+Fifth attempt: every wire off after the pre-route antenna repair
+================================================================
+
+The round (commit 30bfe24) keeps the router's default reserves, as in the
+first two attempts, takes the wires off the changed nets before the end of
+the incremental route, repairs the antennas with the kept nets checked on
+their wires, and then takes the wires off every other signal net
+(``round_release_wires``). Its repair session repeated the second attempt's
+figures:
+
+::
+
+    report: repair placement and global route took 123 s
+    report: repair nets over the antenna rule before routing 72
+    report: repair wires taken off 128434 more nets, routed again from their global routes
+

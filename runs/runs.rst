@@ -199,3 +199,23 @@ for hold, on clk_core. A dash marks a figure that the stage does not produce.
      - \-
      - \-
      - route-6.rst
+   * - route-6, post-route repair, third attempt
+     - 68b0c16
+     - Repair round with every wire off before the incremental global route, which was still running after 20 minutes (stopped)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - route-6.rst
+   * - route-6, post-route repair, fourth attempt
+     - 326672f
+     - Repair round with the global-route stage's reserves, stopped in the pre-route antenna repair (GRT-0232)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - route-6.rst

@@ -255,3 +255,91 @@ figures:
     report: repair nets over the antenna rule before routing 72
     report: repair wires taken off 128434 more nets, routed again from their global routes
 
+The route session then routed the whole block from the round's global
+routes without DRT-1231, but converged far more slowly than the
+detailed-route stage had on the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations, this attempt
+     - Minutes
+     - Violations, detailed-route stage
+   * - 0
+     - 105,822
+     - 27.9
+     - 83,681
+   * - 1
+     - 82,450
+     - 25.2
+     - 60,734
+   * - 2
+     - 79,221
+     - 23.1
+     - 57,900
+   * - 3
+     - 36,447
+     - 43.6
+     - 15,011
+   * - 4
+     - 24,075
+     - 33.2
+     - 3,338
+   * - 5
+     - 20,806
+     - 36.5
+     - 1,343
+
+The marker report after pass 5 held 14,908 markers (10,000 shorts, 4,876
+met1 spacing), and 14,486 of them lay in the 500 × 250 µm box at x 500 to
+1,000 µm and y 750 to 1,000 µm: the ray model's multiply-add array, where
+route-4's post-route repair had stalled too. Pass 5 used about 3.4 of the 8
+threads (2 h 03 min of CPU in 36.5 min). The run was stopped there, after
+3 h 15 min of routing, since it would not have ended within the session.
+
+Cause
+=====
+
+The guide comparison of the second attempt's database shows where the
+array's extra demand comes from. Of the 1,793 nets whose guides the round's
+incremental global route changed, 1,289 are centred in that box, and most of
+them are nets that the repair did not touch: the router ripped them up and
+routed them again around its new cells. Their new guides lie much lower:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Guides before the round
+     - Guides after it
+   * - met1
+     - 15,614
+     - 14,298
+   * - met2
+     - 11,512
+     - 6,480
+   * - met3
+     - 4,728
+     - 1,472
+   * - met4
+     - 852
+     - 269
+
+A repair session with the global-route stage's reserves and the antenna
+check ahead of the wire release (4 threads, stopped after its antenna
+repair) changed the guides of 1,701 nets, placed 83 of the round's changed
+cells in the array box, and repaired 72 antenna nets with 306 diodes without
+GRT-0232. The reserves alone therefore do not keep the router off the
+unchanged nets.
+
+Change for the next run
+=======================
+
+The unchanged nets must keep the guides that the block's own global route
+gave them, which the detailed-route stage routed clean, so that only the
+round's changed nets get new global routes. The next attempt restores the
+guides of every net that the round did not change after the incremental
+global route and its antenna repair. A first trial of that restore on this
+database failed its own check (the guides read back in a different order on
+net ``_000008_``) and did not reach the router; it is not yet in the flow.

@@ -219,3 +219,13 @@ for hold, on clk_core. A dash marks a figure that the stage does not produce.
      - \-
      - \-
      - route-6.rst
+   * - route-6, post-route repair, fifth attempt
+     - 30bfe24
+     - Repair round routing the whole block from its global routes, 20,806 violations after pass 5, 97% in the multiply-add array (stopped, not converging)
+     - +0.026 (estimate)
+     - 0.000
+     - +0.033
+     - 0
+     - 20,806 (router, pass 5)
+     - \-
+     - route-6.rst

@@ -44,17 +44,17 @@ the limit of three access rounds (DRT-1231 on pins of unchanged neighbours,
 Run route-6 (record runs/route-6.rst) rebuilt the block from synthesis on a
 new machine with route-5's flow and repeated every figure of route-5 through
 detailed routing exactly, in about twice the time (detailed routing 139.7
-minutes against 66). Its repair stage ran each detailed route of the round
-in a session of its own (commit 98de3dc). The route sessions stopped with
-DRT-1231 as route-5's routes had, on the same pins, and each counted about
-half a million violations in its first pass. A probe routed the unchanged
-routed block in a new session with no violation, so the cause lies in the
-round's database. Taking the wires off the 73 clock trunk nets whose
-spacing rule the round removes left the same five DRT-1231 pins. The round
-now routes the whole block again from its global routes after the repair;
-that setting has not run. The round still has no
-finished result, and route-6 has no final database, GDS or sign-off run, so
-the figures below from sign-off are route-4's.
+minutes against 66). Five attempts at its post-route repair round followed.
+Routes over the wires that the round keeps meet DRT-1231 on outputs of
+unchanged cells, even with the wires off every net whose global route
+changed. With every signal wire off after the pre-route antenna repair
+(commit 30bfe24) the round routed without DRT-1231, but stood at 20,806
+violations after pass 5 (the detailed-route stage: 1,343), 97% of them in
+the multiply-add array, and was stopped. The round's incremental global
+route had rerouted about 1,300 nets in the array, most of them untouched by
+the repair, onto lower layers. The next attempt restores the unchanged nets'
+own guides; that is not yet in the flow. Route-6 has no final database, GDS
+or sign-off run, so the figures below from sign-off are route-4's.
 
 The targets and the measured results are given in the following table. Each
 figure names the commit and the run that produced it.
@@ -136,15 +136,12 @@ bench and the mutants on every landing.
   repair, 99 slew and 20 load misses, 92 antenna nets and clock-pin slew on
   15 pins.
 - The post-route repair round has not finished in runs route-5 and
-  route-6 (see Status, runs/route-5.rst and runs/route-6.rst). Its detailed
-  routes stop with DRT-1231 on outputs of clock-tree cells and other
-  unchanged cells, and count about half a million violations in their first
-  pass, while the unchanged routed block routes in a new session with none.
-  Taking the wires off the trunk nets whose spacing rule the round removes
-  did not help. The round now removes every signal wire after the repair
-  and routes the whole block from its global routes (`round_reroute_all` in
-  flow/round.tcl; about 140 minutes on route-6's machine), which has not yet
-  run. The trunk is then routed without its wider spacing.
+  route-6 (see Status, runs/route-5.rst and runs/route-6.rst). Kept wires
+  bring DRT-1231 on unchanged cells' pins, for a cause not yet found, and a
+  whole-block route from the round's global routes does not converge in the
+  multiply-add array, where the incremental global route moved about 1,300
+  unchanged nets to lower layers. The trunk is routed without its wider
+  spacing after the round.
   Detailed routing took 66 minutes in route-5 against route-4's 37, since
   the setup repair on the global routes sized 2,640 cells up, most in the
   multiply-add array. The array still sets setup, slew and routing time; if

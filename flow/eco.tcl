@@ -167,6 +167,7 @@ round_reroute $report_dir/6_eco_congestion.rpt
 puts [format "report: eco placement and global route took %d s" [expr {[clock seconds] - $step_start}]]
 
 round_antennas_before_route
+round_restore_guides
 round_release_wires
 write_db $eco_dir/6_eco_groute.odb
 

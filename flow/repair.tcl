@@ -72,6 +72,7 @@ round_reroute $report_dir/5_3_repair_congestion.rpt
 puts [format "report: repair placement and global route took %d s" [expr {[clock seconds] - $step_start}]]
 
 round_antennas_before_route
+round_restore_guides
 round_release_wires
 write_db $build_dir/5_2_repair.odb
 

@@ -109,13 +109,39 @@ proc net_pins {block} {
     return $pins
 }
 
+# Global routes of each signal net, as lists of guides (layer, via layer,
+# box, congested, jumper, connected to a terminal), sorted so that two
+# snapshots compare equal whatever order the database returns them in
+proc guide_list {net} {
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set via [$guide getViaLayer]
+        lappend guides [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    return [lsort -unique $guides]
+}
+
+proc net_guides {block} {
+    set guides [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set guides [$net getName] [guide_list $net]
+        }
+    }
+    return $guides
+}
+
 proc round_begin {stage} {
-    global round_stage round_cells round_pins round_ndr_nets
+    global round_stage round_cells round_pins round_ndr_nets round_guides
     set round_stage $stage
     set block [ord::get_db_block]
     remove_fillers
-    set round_cells [cell_states $block]
-    set round_pins  [net_pins $block]
+    set round_cells  [cell_states $block]
+    set round_pins   [net_pins $block]
+    set round_guides [net_guides $block]
     # The clock trunk's spacing rule comes off: kept on, it stopped the
     # round's antenna repair in run route-5 (GRT-0183, heap underflow in 3D
     # maze routing, just after GRT-0273 had dropped the rule on a trunk net).
@@ -221,6 +247,75 @@ proc round_reroute {congestion_report} {
     # incremental route after the antenna diodes stopped with GRT-0232 (run
     # route-6).
     global_route -end_incremental -congestion_report_file $congestion_report
+}
+
+# Nets that the round left alone get their global routes of before the
+# round back. The incremental global route rerouted nets that the repair had
+# not touched: in run route-6 it changed the guides of 1,793 nets, 1,289 of
+# them in the multiply-add array, and moved them down from met2-met4 (met2
+# guides 11,512 to 6,480, met3 4,728 to 1,472, met4 852 to 269); a route of
+# the whole block from those guides still counted 20,806 violations after
+# its sixth pass in the array, where the detailed-route stage had 3,338. A
+# net counts as changed when its pins changed, a cell on it was added,
+# resized, moved or turned (diodes included), or the round took its spacing
+# rule off; those keep the round's routes.
+proc round_restore_guides {} {
+    global round_stage round_cells round_pins round_ndr_nets round_guides
+    set block [ord::get_db_block]
+    set tech  [$block getTech]
+    set ndr_nets [dict create]
+    foreach name $round_ndr_nets {
+        dict set ndr_nets $name 1
+    }
+    set changed_cells [dict create]
+    dict for {name state} [cell_states $block] {
+        if {![dict exists $round_cells $name] || [dict get $round_cells $name] ne $state} {
+            dict set changed_cells $name 1
+        }
+    }
+    set pins_now [net_pins $block]
+    set restored 0
+    set kept     0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $round_pins $name] || [dict get $round_pins $name] ne [dict get $pins_now $name]
+            || [dict exists $ndr_nets $name]} {
+            continue
+        }
+        set changed 0
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+                set changed 1
+                break
+            }
+        }
+        if {$changed} {
+            continue
+        }
+        set before [dict get $round_guides $name]
+        if {[guide_list $net] eq $before} {
+            incr kept
+            continue
+        }
+        $net clearGuides
+        foreach guide $before {
+            lassign $guide layer via x0 y0 x1 y1 congested jumper term
+            set rect [odb::Rect]
+            $rect init $x0 $y0 $x1 $y1
+            set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
+            set created [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer $rect $congested]
+            $created setIsJumper $jumper
+            $created setIsConnectedToTerm $term
+        }
+        if {[guide_list $net] ne $before} {
+            error "$round_stage: the global route of $name did not come back as it was"
+        }
+        incr restored
+    }
+    puts "report: $round_stage global routes of before the round restored on $restored unchanged nets, $kept unchanged nets kept theirs"
 }
 
 # The rest of the signal wires come off after the antenna repair on the

@@ -342,4 +342,33 @@ round's changed nets get new global routes. The next attempt restores the
 guides of every net that the round did not change after the incremental
 global route and its antenna repair. A first trial of that restore on this
 database failed its own check (the guides read back in a different order on
-net ``_000008_``) and did not reach the router; it is not yet in the flow.
+net ``_000008_``) and did not reach the router.
+
+Guides restored: probe on the second attempt's database
+=======================================================
+
+``round_restore_guides`` (flow/round.tcl) compares each net's guides as a
+sorted list without repeats, and gives every net that the round did not
+change (same pins, no added, resized, moved or turned cell on it, spacing
+rule kept) its guides of before the round back. Run on the second attempt's
+database with the snapshot taken from ``5_route.odb`` (4 threads), it
+restored the guides of 1,214 nets and found 126,479 unchanged nets with
+their own guides; every restored net read back equal. 128,434 of the
+128,878 signal nets kept their wires. ``detailed_route -droute_end_iter 1``
+then stopped at the start of its first pass with DRT-1231 on the same five
+pins as the first and second attempts:
+
+::
+
+    [ERROR DRT-1231] Pin clkbuf_leaf_237_clk_core_regs/X does not have access point
+    [ERROR DRT-1231] Pin clkbuf_leaf_164_clk_core_regs/X does not have access point
+    [ERROR DRT-1231] Pin clkbuf_6_26__f_clk_core_regs/X does not have access point
+    [ERROR DRT-1231] Pin _173986_/Y does not have access point
+    [ERROR DRT-1231] Pin delaybuf_2_clk_core/X does not have access point
+
+The changed guides are therefore not the cause of DRT-1231 over kept
+wires; the round keeps routing the whole block with every signal wire off
+(``round_reroute_all``). Pin access ran on 2,947 pins of 306 unique cell
+patterns, as in the detailed-route stage (2,941), so the router did
+compute access for the whole block. Why the kept wires of unchanged nets
+leave these five pins without an access point is still not known.

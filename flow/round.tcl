@@ -196,30 +196,24 @@ proc round_place {} {
 # Routing
 # ------------------------------------------------------------------------------
 
-# A net loses its wires when its pins changed, a cell on it was added,
-# resized, moved or turned, or the round took its spacing rule off; the count
-# of such nets is reported. Nets to the block's pins are treated as the
-# others: the router misread its own wire at a die-edge pin (DRT-1010) only
-# after an extraction in the same session, which no longer happens. The wires
-# come off ahead of the incremental global route's end: all of them taken off
-# there (run route-6) kept that route maze-routing for more than 20 minutes.
-proc round_reroute {congestion_report} {
-    global round_stage round_cells round_pins round_rerouted round_reroute_all round_ndr_nets
+# Signal nets that the round changed: their pins changed, a cell on them
+# was added, resized, moved or turned (diodes included), or the round took
+# their spacing rule off. Returns a dict keyed by net.
+proc round_changed_nets {} {
+    global round_cells round_pins round_ndr_nets
     set block [ord::get_db_block]
     set ndr_nets [dict create]
     foreach name $round_ndr_nets {
         dict set ndr_nets $name 1
     }
-
     set changed_cells [dict create]
     dict for {name state} [cell_states $block] {
         if {![dict exists $round_cells $name] || [dict get $round_cells $name] ne $state} {
             dict set changed_cells $name 1
         }
     }
-
     set pins_now [net_pins $block]
-    set round_rerouted 0
+    set changed_nets [dict create]
     foreach net [$block getNets] {
         if {[$net isSpecial]} {
             continue
@@ -235,10 +229,28 @@ proc round_reroute {congestion_report} {
                 }
             }
         }
-        if {$changed && [$net getWire] ne "NULL"} {
+        if {$changed} {
+            dict set changed_nets $name 1
+        }
+    }
+    return $changed_nets
+}
+
+# A net that the round changed loses its wires; the count of such nets is
+# reported. Nets to the block's pins are treated as the others: the router
+# misread its own wire at a die-edge pin (DRT-1010) only after an extraction
+# in the same session, which no longer happens. The wires come off ahead of the incremental global route's end: all of them taken off
+# there (run route-6) kept that route maze-routing for more than 20 minutes.
+proc round_reroute {congestion_report} {
+    global round_rerouted
+    set block [ord::get_db_block]
+    set changed_nets [round_changed_nets]
+    set round_rerouted [dict size $changed_nets]
+    foreach name [dict keys $changed_nets] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        incr round_rerouted $changed
     }
 
     # The round's routes must leave no overflow: with -allow_congestion here
@@ -255,44 +267,18 @@ proc round_reroute {congestion_report} {
 # them in the multiply-add array, and moved them down from met2-met4 (met2
 # guides 11,512 to 6,480, met3 4,728 to 1,472, met4 852 to 269); a route of
 # the whole block from those guides still counted 20,806 violations after
-# its sixth pass in the array, where the detailed-route stage had 3,338. A
-# net counts as changed when its pins changed, a cell on it was added,
-# resized, moved or turned (diodes included), or the round took its spacing
-# rule off; those keep the round's routes.
+# its sixth pass in the array, where the detailed-route stage had 3,338.
+# The nets that the round changed (round_changed_nets) keep its routes.
 proc round_restore_guides {} {
-    global round_stage round_cells round_pins round_ndr_nets round_guides
+    global round_stage round_guides
     set block [ord::get_db_block]
     set tech  [$block getTech]
-    set ndr_nets [dict create]
-    foreach name $round_ndr_nets {
-        dict set ndr_nets $name 1
-    }
-    set changed_cells [dict create]
-    dict for {name state} [cell_states $block] {
-        if {![dict exists $round_cells $name] || [dict get $round_cells $name] ne $state} {
-            dict set changed_cells $name 1
-        }
-    }
-    set pins_now [net_pins $block]
+    set changed_nets [round_changed_nets]
     set restored 0
     set kept     0
     foreach net [$block getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
         set name [$net getName]
-        if {![dict exists $round_pins $name] || [dict get $round_pins $name] ne [dict get $pins_now $name]
-            || [dict exists $ndr_nets $name]} {
-            continue
-        }
-        set changed 0
-        foreach iterm [$net getITerms] {
-            if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
-                set changed 1
-                break
-            }
-        }
-        if {$changed} {
+        if {[$net isSpecial] || [dict exists $changed_nets $name]} {
             continue
         }
         set before [dict get $round_guides $name]

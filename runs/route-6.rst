@@ -372,3 +372,113 @@ wires; the round keeps routing the whole block with every signal wire off
 patterns, as in the detailed-route stage (2,941), so the router did
 compute access for the whole block. Why the kept wires of unchanged nets
 leave these five pins without an access point is still not known.
+
+Probe: wires off the neighbours of every changed cell
+=====================================================
+
+If the kept wires of unchanged cells beside the round's changes were what
+the router could not take, taking the wires off every net of every cell
+near a changed one should remove DRT-1231. On the second attempt's database
+with the guides restored (4 threads), the 614 changed cells (the repair's
+cells and the round's diodes) had 24,002 cells within 20 µm east and west
+and 6 µm north and south of them, and their nets (25,390 more, about a
+fifth of the block) lost their wires. The first pass of
+``detailed_route`` then ran without DRT-1231, but ended with 69,936
+violations (36,368 met1 shorts, 8,710 met1 spacing), about as many as a
+route of the whole block (the detailed-route stage: 83,681), in 37 minutes.
+The probe was stopped at the start of its second pass. Keeping the other
+wires saves no routing: the released nets crowd into the same array, past
+wires that they can no longer move.
+
+Sixth attempt: guides of before the round, then the whole block
+================================================================
+
+The round (commit 58decef) restores the guides of the nets that it left
+alone after its antenna repair on the global routes, and then takes every
+signal wire off and routes the whole block, as the fifth attempt did. Its
+repair session repeated the earlier figures (160 s of repair, 195 s of
+placement and global route, both with the side-by-side probe running) and
+reported:
+
+::
+
+    report: repair_estimate clk_core slow setup WNS 0.026 ns TNS 0.000 ns (0 failing endpoints)
+    report: repair_estimate pins over the slew limit 10
+    report: repair nets over the antenna rule before routing 72
+    report: repair global routes of before the round restored on 1214 unchanged nets, 126479 unchanged nets kept theirs
+    report: repair wires taken off 128434 more nets, routed again from their global routes
+
+The whole-block route then counted (8 threads; the probe above ran beside
+it with 4 threads through pass 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations, this attempt
+     - Minutes
+     - Fifth attempt
+     - Detailed-route stage
+   * - 0
+     - 88,495
+     - 24.8
+     - 105,822
+     - 83,681
+   * - 1
+     - 67,947
+     - 23.0
+     - 82,450
+     - 60,734
+   * - 2
+     - 64,098
+     - 23.8
+     - 79,221
+     - 57,900
+   * - 3
+     - 21,377
+     - 33.4
+     - 36,447
+     - 15,011
+   * - 4
+     - 8,286
+     - 19.1
+     - 24,075
+     - 3,338
+   * - 5
+     - 4,961
+     - 13.9
+     - 20,806
+     - 1,343
+   * - 6
+     - 4,036
+     - 13.5
+     - \-
+     - (not recorded)
+
+The marker report after pass 5 held 4,961 markers (3,321 shorts, 1,629
+metal spacing), 4,334 of them in the multiply-add array's box at x 500 to
+1,000 µm and y 750 to 1,000 µm. The route was in its pass 7 when the session
+that ran it had to end, after 3 h 5 min of routing, and was stopped there;
+the stage wrote no ``5_3_repair.odb``. The detailed-route stage had needed
+seven more passes from 1,343 violations to none; from 4,036 this route would
+have needed more, at 10 to 15 minutes a pass.
+
+Restoring the guides brought the whole-block route close to the
+detailed-route stage in its early passes (pass 3: 21,377 against 15,011 and
+the fifth attempt's 36,447), so the fifth attempt's extra demand came from
+the rerouted unchanged nets, as found. What remains is the array itself:
+the detailed-route stage spends most of its 140 minutes there too, and the
+round's 614 changed cells add to it.
+
+Density of the array
+====================
+
+Counted on ``5_route.odb`` (one thread), the 500 × 250 µm box of the array's
+markers holds 8,309 cells (7,497 of them top-level cells of the flattened
+netlist, 523 of ``u_raymodel``) with 76,143 µm² of cell area (taps and fill
+left out): 60.9% of the box, against 45.9% for the block as sign-off counts
+it in route-4. Every route of the block, the round's and the ECO revision's
+included, pays for that density in the array. The next run therefore lowers
+the placement density over the array, which needs a rebuild from placement;
+retiming the partial products, an RTL change, comes after that if the array
+still sets the routing time.

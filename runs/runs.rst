@@ -229,3 +229,13 @@ for hold, on clk_core. A dash marks a figure that the stage does not produce.
      - 20,806 (router, pass 5)
      - \-
      - route-6.rst
+   * - route-6, post-route repair, sixth attempt
+     - 58decef
+     - Repair round with the unchanged nets' guides of before the round restored and the whole block routed again, 4,036 violations after pass 6 (stopped in pass 7 at the end of the session)
+     - +0.026 (estimate)
+     - 0.000
+     - +0.033
+     - 0
+     - 4,036 (router, pass 6)
+     - \-
+     - route-6.rst

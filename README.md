@@ -52,9 +52,18 @@ changed. With every signal wire off after the pre-route antenna repair
 violations after pass 5 (the detailed-route stage: 1,343), 97% of them in
 the multiply-add array, and was stopped. The round's incremental global
 route had rerouted about 1,300 nets in the array, most of them untouched by
-the repair, onto lower layers. The next attempt restores the unchanged nets'
-own guides; that is not yet in the flow. Route-6 has no final database, GDS
-or sign-off run, so the figures below from sign-off are route-4's.
+the repair, onto lower layers. The sixth attempt (commit 58decef) gives the
+1,214 nets that the round left alone their global routes of before the round
+back, and then routes the whole block: it converged faster than the fifth
+(21,377 violations after pass 3 against 36,447) but still more slowly than
+the detailed-route stage (15,011), at 13 to 33 minutes a pass, and was
+stopped in pass 7 (4,036 violations after pass 6, 87% of pass 5's markers in
+the array) when the session had to end. Two probes found that neither the
+changed guides nor the wires of the changed cells' neighbours explain
+DRT-1231 over kept wires, and that keeping the wires of everything but the
+neighbours' nets still counts 69,936 violations in the first pass. Route-6
+has no final database, GDS or sign-off run, so the figures below from
+sign-off are route-4's.
 
 The targets and the measured results are given in the following table. Each
 figure names the commit and the run that produced it.
@@ -136,12 +145,16 @@ bench and the mutants on every landing.
   repair, 99 slew and 20 load misses, 92 antenna nets and clock-pin slew on
   15 pins.
 - The post-route repair round has not finished in runs route-5 and
-  route-6 (see Status, runs/route-5.rst and runs/route-6.rst). Kept wires
-  bring DRT-1231 on unchanged cells' pins, for a cause not yet found, and a
-  whole-block route from the round's global routes does not converge in the
-  multiply-add array, where the incremental global route moved about 1,300
-  unchanged nets to lower layers. The trunk is routed without its wider
-  spacing after the round.
+  route-6 (six attempts; see Status, runs/route-5.rst and
+  runs/route-6.rst). Kept wires bring DRT-1231 on unchanged cells' pins, for
+  a cause not yet found (not the changed guides, not the neighbours' wires),
+  so the round routes the whole block again, which takes about three hours
+  in the multiply-add array, longer than the detailed-route stage itself.
+  The same holds for the ECO revision's round. The trunk is routed without
+  its wider spacing after the round. Since every change to the routed block
+  costs a whole-block route, the next step is the lower placement density
+  over the array named below (its marker box holds cells at 60.9% of its
+  area against 45.9% for the block), which needs a rebuild from placement.
   Detailed routing took 66 minutes in route-5 against route-4's 37, since
   the setup repair on the global routes sized 2,640 cells up, most in the
   multiply-add array. The array still sets setup, slew and routing time; if

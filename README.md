@@ -44,7 +44,7 @@ the limit of three access rounds (DRT-1231 on pins of unchanged neighbours,
 Run route-6 (record runs/route-6.rst) rebuilt the block from synthesis on a
 new machine with route-5's flow and repeated every figure of route-5 through
 detailed routing exactly, in about twice the time (detailed routing 139.7
-minutes against 66). Five attempts at its post-route repair round followed.
+minutes against 66). Six attempts at its post-route repair round followed.
 Routes over the wires that the round keeps meet DRT-1231 on outputs of
 unchanged cells, even with the wires off every net whose global route
 changed. With every signal wire off after the pre-route antenna repair

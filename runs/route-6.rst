@@ -482,3 +482,98 @@ included, pays for that density in the array. The next run therefore lowers
 the placement density over the array, which needs a rebuild from placement;
 retiming the partial products, an RTL change, comes after that if the array
 still sets the routing time.
+
+Sign-off without the repair round
+=================================
+
+Since the repair round had not yet finished, the final views were made from
+``5_route.odb`` as in route-4, with the scripts of commit a86dd2c: fill (``round_fill``), the final stage
+(flow/final.tcl with ``FINAL_INPUT``, SPEF at the three corners) and the GDS
+stream of the Makefile's ``gds`` target, in a folder of its own, 4 threads.
+The whole ``signoff run signoff/dibba_fce.toml -D layout=FOLDER -j 6`` ran
+on it (without ``--record``, 81 minutes of it in DRC):
+
+::
+
+    SIGNOFF FAIL dibba_fce (not signed off): 25 passed; failed: record;
+        open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+    fail setup/func/ss_100C_1v60: -0.26867 ns (at least 0), u_config.reg_inv_y[1]$_SDFF_PN0_/Q
+        to u_raymodel.u_unit_2.sum[15]$_DFF_P_/D; 17 of 9727 endpoints miss, by 1.91 ns in all
+    pass hold/func/ss_100C_1v60: 0.26058 ns, scan_in[3] to u_xy_00.addr0_q[7]$_DFF_P_/SCD
+    pass hold/func/tt_025C_1v80: 0.09837 ns, same path
+    pass hold/func/ff_n40C_1v95: 0.033277 ns, same path
+    fail slew/func/ss_100C_1v60: 50 pins over; worst _182819_/B1 2.978 ns (at most 1.2),
+        u_config.reg_inv_y[22]$_SDFF_PN0_/SCD 2.969 ns
+    fail capacitance/func/ss_100C_1v60: 5 pins over; worst u_config.reg_inv_y[1]$_SDFF_PN0_/Q
+        203.9 fF (at most 102.5)
+    fail slew/func/tt_025C_1v80 (clocks): 217.96 ps (at most 150), u_trig_y.csb0_q$_DFF_P_/CLK;
+        4 of 3682 pins over
+    pass port_skew/func/ss_100C_1v60/clk_core: 0.31665 ns (at most 0.5), mean 4.021 ns
+    pass port_skew/func/ss_100C_1v60/clk_link: 0.28895 ns (at most 0.6), mean 1.452 ns
+    fail nets: 108 nets break an antenna rule
+    pass drc deck: ran 236 KLayout rules (no marker); lvs 11 of 11; routing 0 violations
+    pass ir drop/VDD: 0.36161 % (at most 3)
+
+The figures against route-4's run of the same kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-4
+     - route-6
+   * - Setup at ss, func
+     - -1.181 ns, 200 endpoints
+     - -0.269 ns, 17 endpoints
+   * - Hold at ff, func
+     - passes
+     - +0.033 ns
+   * - Pins over 1.2 ns of slew at ss
+     - 99
+     - 50
+   * - Pins over their capacitance limit at ss
+     - 20
+     - 5
+   * - Clock pins over 150 ps of slew at tt
+     - 15
+     - 4
+   * - Nets over an antenna rule
+     - 92
+     - 108
+   * - Cell area
+     - 788,514 µm²
+     - 798,160 µm²
+   * - Checks passed
+     - 24
+     - 25
+
+Sign-off's setup figure at ss equals the flow's own figure on the kit's
+extraction of the same database (``route_extracted clk_core slow setup WNS
+-0.269 ns``, repair stage log), so the flow's timing and sign-off's now
+agree to within a picosecond. The worst path starts at a configuration
+register whose net also breaks its capacitance limit, the kind of net that
+the repair round buffers (its estimate: +0.026 ns, 10 slew pins). The
+antenna misses are those that the round's antenna repair handles. The record
+check failed because cell area, power, wire length and excepted endpoints
+moved from route-3's recorded figures. The four slow clock pins were not
+traced in this run.
+
+The project's own scripts on the same final database:
+
+::
+
+    SCAN PASS: 8 chains, 96 bits shifted through each
+    check_hold_clock: pass  hold buffers 148, 1481 um2, 0.19% of cell area 798164 um2 (limit under 8.0%)
+    check_hold_clock: FAIL  u_focus_1.u_sram/clk1 max insertion 4.681 ns, registers 4.033 ns, skew +0.648 ns (limit 0.50)
+    check_hold_clock: FAIL  u_xy_11.u_sram/clk1 max insertion 4.676 ns, registers 4.127 ns, skew +0.549 ns (limit 0.50)
+    check_hold_clock: 2 failed
+    FOUR-STATE PASS: 1053 checks of smp_ready and cmd_valid
+    census: func ss_100C_1v60: 152 nets over 0.9 ns transition (530 pins), 0 hold endpoints under 20 ps
+    census: func tt_025C_1v80: 5 nets over 0.9 ns transition (22 pins), 0 hold endpoints under 20 ps
+    census: func ff_n40C_1v95: 1 nets over 0.9 ns transition (4 pins), 0 hold endpoints under 20 ps
+
+The other 30 macro clock pin checks pass. The two misses are read-port clock
+pins whose maximum insertion lies 0.55 to 0.65 ns after their registers'
+mean; route-4 passed this check, and the cause has not been traced. Of the
+census's 152 slow nets at ss, 79 lie in the band at x 500 to 1,000 µm, the
+multiply-add array (route-4: 263 nets).

@@ -239,3 +239,13 @@ for hold, on clk_core. A dash marks a figure that the stage does not produce.
      - 4,036 (router, pass 6)
      - \-
      - route-6.rst
+   * - route-6, final views without the repair round, whole sign-off
+     - a86dd2c
+     - Fill, final stage, GDS and the whole ``signoff run`` on ``5_route.odb``: SIGNOFF FAIL, 25 passed; open slack, electrical, clocks, antenna; record failed
+     - -0.269 (signoff)
+     - -1.910
+     - +0.033
+     - 0
+     - clean (signoff drc), 0 router markers
+     - 2.570
+     - route-6.rst

@@ -8,10 +8,11 @@ the X and Y mirror commands and the focus command on a 50 MHz link. The block
 is hardened flat in sky130hd with eight SRAM macros. The specification is
 doc/plan.rst and the port-level description is doc/interface.rst.
 
-![Routed block, run route-4](runs/route-4.png)
+![Routed block, run route-6](runs/route-6.png)
 
-The picture is the routed block of run route-4 (commit e7cac1f, final views
-without the post-route repair stage), drawn by scripts/layout_image.py: the
+The picture is the routed block of run route-6 (routed by the flow of commit
+80694fe, final views made at commit a86dd2c without the post-route repair
+round), drawn by scripts/layout_image.py: the
 trig, XY and focus SRAM rows in the north and south, the logic band between
 them, the sample port registers at the west edge, the command port registers
 at the east edge north of the keep-out, and the keep-out at the southeast
@@ -21,10 +22,12 @@ corner. Earlier pictures are in runs/.
 
 The block is not signed off. The RTL, the bench, the constraints and the flow
 to GDS are in place, and the RTL is frozen. The last whole `signoff run` was
-made on run route-4 (SIGNOFF FAIL, 24 checks passed; misses in
-signoff/pending). Run route-4's routed block missed setup by 1.181 ns in the
-ray model's multiply-add array, and its post-route repair could not route its
-changes there.
+made on run route-6's routed block without its post-route repair round
+(SIGNOFF FAIL, 25 checks passed; misses in signoff/pending): setup -0.269 ns
+at ss on 17 endpoints, 50 slew and 5 load misses, 108 antenna nets and
+clock-pin slew on 4 pins, with hold, DRC, LVS, routing, IR drop and
+equivalence passing. The post-route repair round, which is meant to close
+the first three, has not yet finished a route.
 
 Run route-5 (commits f086092, 94997f5 and the round's fixes after them,
 record runs/route-5.rst) rebuilt the block from the clock tree stage with
@@ -61,9 +64,10 @@ stopped in pass 7 (4,036 violations after pass 6, 87% of pass 5's markers in
 the array) when the session had to end. Two probes found that neither the
 changed guides nor the wires of the changed cells' neighbours explain
 DRT-1231 over kept wires, and that keeping the wires of everything but the
-neighbours' nets still counts 69,936 violations in the first pass. Route-6
-has no final database, GDS or sign-off run, so the figures below from
-sign-off are route-4's.
+neighbours' nets still counts 69,936 violations in the first pass. Route-6's
+routed block was then signed off without the repair round, as route-4's had
+been (runs/route-6.rst, section on sign-off without the repair round), so
+the figures below from sign-off are route-6's.
 
 The targets and the measured results are given in the following table. Each
 figure names the commit and the run that produced it.
@@ -77,11 +81,11 @@ figure names the commit and the run that produced it.
 | Focus error, formed at θ2 | 1 focus LSB | 0.13 focus LSB | model/sweep.py |
 | Bench runs | all pass | 10 of 10 | signoff bench, fe32707 |
 | Coverage, lines and branches | 90% | 100% of 476 lines, 100% of 304 branches | signoff coverage, run route-3 |
-| Mutants | 85% of all, 70% of control | 90% (27 of 30), 95% (19 of 20); 4 survivors | signoff mutants, run route-3 |
+| Mutants | 85% of all, 70% of control | 90% (27 of 30), 95% (19 of 20); 4 survivors | signoff mutants, run route-6 |
 | Control outputs known after reset | no X | pass, RTL and synthesized netlist | scripts/check_four_state.sh |
 | Cells with scan | planned size 107,193 at synthesis (first estimate about 38,000); limit 214,000 | 107,193 after synthesis | run place-2 |
 | Die area | at most 5,681,000 µm² | 3,188.26 x 1,781.60 µm = 5,680,204 µm² | run place-2 |
-| Standard-cell area | 0.45 mm² (plan estimate) | 0.569 mm² after synthesis, 0.789 mm² routed (0.863 in route-3); 45.9% utilization as sign-off counts it | runs place-2 and route-4 |
+| Standard-cell area | 0.45 mm² (plan estimate) | 0.569 mm² after synthesis, 0.798 mm² routed in route-6 (0.789 in route-4, 0.863 in route-3); 45.9% utilization as sign-off counts it in route-4 | runs place-2, route-4 and route-6 |
 | Utilization at the floorplan | 45% | 45.0% (47.0% placed) | scripts/check_floorplan.tcl, run place-2 |
 | Die, 1.8:1 | about 3,045 x 1,691 µm | 3,188.26 x 1,781.60 µm | run place-2 |
 | Placed setup WNS, clk_core, slow corner | -0.625 ns or better | -0.074 ns | run place-2 |
@@ -96,24 +100,23 @@ figure names the commit and the run that produced it.
 | Setup, routed, kit's extraction, clk_core, slow | 0 ns or better | -0.269 ns, 17 endpoints, before the post-route repair; +0.026 ns by the repair's estimate | flow/repair.tcl, run route-5 |
 | Hold, routed, kit's extraction, clk_core | 0 ns or better | +0.260 ss, +0.098 tt, +0.033 ff | flow/repair.tcl, run route-5 |
 | Pins over 1.2 ns, routed, kit's extraction | 0 | 50 before the post-route repair, 10 by its estimate | flow/repair.tcl, run route-5 |
-| Setup, every mode and corner, by signoff | 0 ns or better | -1.181 ns, func, ss_100C_1v60, 200 endpoints, without the post-route repair (-0.125 ns in route-3) | signoff slack, run route-4 |
-| Setup after the post-route repair, flow estimate on extracted wires | 0 ns or better | -0.061 ns, 3 endpoints (routing of the changes not finished) | flow/repair.tcl, run route-4 |
-| Hold, every mode and corner, by signoff | 0 ns or better | pass in func and shift at ss, tt and ff | signoff slack, run route-4 |
-| Max transition | 1.2 ns | 99 pins over, worst 2.303 ns, without the post-route repair (16 in route-3) | signoff electrical, run route-4 |
-| Max capacitance | Liberty limits | 20 pins over at ss, worst u_focus_1.u_sram/dout0[14] 103.3 fF against 27.56 | signoff electrical, run route-4 |
-| Clock port skew, clk_core | 0.5 ns | pass at ss, tt and ff (0.722 ns at ss in route-3) | signoff clocks, run route-4 |
-| Clock-pin slew at tt | 150 ps | 231 ps on 15 of 3,682 pins | signoff clocks, run route-4 |
-| Nets over the ECO's 0.9 ns, hold endpoints under 20 ps | for the ECO revision | 263 nets at ss (12 at tt), 1 endpoint at ff, on sign-off's parasitics, without the repair stage | scripts/eco_census.tcl, run route-4 |
-| Hold buffers | under 8% of cell area | 0.15% at the final stage | scripts/check_hold_clock.tcl, run route-4 |
-| Macro clock pins against their registers | within 0.5 ns | pass, every pin | scripts/check_hold_clock.tcl, run route-4 |
-| Scan chains | 8, none mixing clocks | 7 x 514 to 515 on clk_core, 81 on clk_link; shift passes on the final netlist | scripts/check_scan_shift.sh, run route-4 |
-| Global-route overflow | 0 | 4 cells, 0 after repair | run route-4 |
-| Detailed-route markers | 0 | 0 | router and signoff routing, run route-4 |
-| Static IR drop, fed at the met5 strap ends | 3% per rail | 0.36% (6.5 mV), worst rail | signoff ir, run route-4 |
-| Antenna rule | 0 nets | 92 nets, without the post-route round (674 in route-3) | signoff antenna, run route-4 |
-| LVS | clean | clean | signoff lvs, run route-4 |
-| DRC by the kit's deck | clean | clean (density not checked) | signoff drc, run route-4 |
-| Gate-level simulation, synthesized and final netlists | all runs pass | pass | signoff gatesim, run route-4 |
+| Setup, every mode and corner, by signoff | 0 ns or better | -0.269 ns, func, ss_100C_1v60, 17 endpoints, without the post-route repair (route-4: -1.181 ns, 200 endpoints) | signoff slack, run route-6 |
+| Hold, every mode and corner, by signoff | 0 ns or better | pass in func and shift at ss, tt and ff, +0.033 ns at ff | signoff slack, run route-6 |
+| Max transition | 1.2 ns | 50 pins over at ss, worst 2.978 ns, without the post-route repair (route-4: 99) | signoff electrical, run route-6 |
+| Max capacitance | Liberty limits | 5 pins over at ss, worst u_config.reg_inv_y[1]/Q 203.9 fF against 102.5 (route-4: 20) | signoff electrical, run route-6 |
+| Clock port skew, clk_core | 0.5 ns | pass at ss, tt and ff, 0.317 ns at ss | signoff clocks, run route-6 |
+| Clock-pin slew at tt | 150 ps | 218 ps on 4 of 3,682 pins (route-4: 231 ps on 15) | signoff clocks, run route-6 |
+| Nets over the ECO's 0.9 ns, hold endpoints under 20 ps | for the ECO revision | 152 nets at ss (5 at tt, 1 at ff), no endpoint at any corner, on sign-off's parasitics, without the repair stage | scripts/eco_census.tcl, run route-6 |
+| Hold buffers | under 8% of cell area | 0.19% at the final stage | scripts/check_hold_clock.tcl, run route-6 |
+| Macro clock pins against their registers | within 0.5 ns | fails on 2 of 32 pin checks: u_focus_1.u_sram/clk1 +0.648 ns and u_xy_11.u_sram/clk1 +0.549 ns at ss (route-4: pass) | scripts/check_hold_clock.tcl, run route-6 |
+| Scan chains | 8, none mixing clocks | 7 x 514 to 515 on clk_core, 81 on clk_link; shift passes on the final netlist | scripts/check_scan_shift.sh, run route-6 |
+| Global-route overflow | 0 | 4 cells, 0 after repair | run route-6 |
+| Detailed-route markers | 0 | 0 | router and signoff routing, run route-6 |
+| Static IR drop, fed at the met5 strap ends | 3% per rail | 0.36% (6.5 mV), worst rail | signoff ir, run route-6 |
+| Antenna rule | 0 nets | 108 nets, without the post-route round (route-4: 92) | signoff antenna, run route-6 |
+| LVS | clean | clean | signoff lvs, run route-6 |
+| DRC by the kit's deck | clean | clean (density not checked) | signoff drc, run route-6 |
+| Gate-level simulation, synthesized and final netlists | all runs pass | pass | signoff gatesim, run route-6 |
 | Equivalence, final netlist against synthesis and RTL | proved | pass (4 of 12,484 compare points by 20,000 random cycles) | signoff equiv and rtl, run route-3 |
 
 The cell count is 2.8 times the plan's estimate, while the area is 26% above
@@ -140,10 +143,18 @@ bench and the mutants on every landing.
 
 ## Open items
 
-- The misses of run route-4's whole `signoff run`, each a row in
-  signoff/pending: setup by 1.181 ns on 200 endpoints before the post-route
-  repair, 99 slew and 20 load misses, 92 antenna nets and clock-pin slew on
-  15 pins.
+- The misses of run route-6's whole `signoff run`, each a row in
+  signoff/pending: setup by 0.269 ns on 17 endpoints before the post-route
+  repair, 50 slew and 5 load misses, 108 antenna nets and clock-pin slew on
+  4 pins. The record check also failed, because cell area, power, wire
+  length and excepted endpoints have moved from the recorded route-3
+  figures in runs/signoff.csv, which are renewed with `--record` on the
+  repaired block.
+- The macro clock check of scripts/check_hold_clock.tcl fails on route-6's
+  final database (row macro_clock_skew in signoff/pending): the read-port
+  clock pins of u_focus_1 and u_xy_11 arrive 0.648 and 0.549 ns after their
+  registers' mean at ss, against 0.5 ns. Route-4 passed it. The cause has
+  not been traced; the repair round leaves the clock tree as it is.
 - The post-route repair round has not finished in runs route-5 and
   route-6 (six attempts; see Status, runs/route-5.rst and
   runs/route-6.rst). Kept wires bring DRT-1231 on unchanged cells' pins, for
@@ -169,8 +180,9 @@ bench and the mutants on every landing.
   copies of the same seven lines.
 - Clock-pin slew: run route-5 gives each clock sink more than 200 µm from
   its leaf buffer a buffer beside it (22 buffers) and no longer feeds port
-  leaves from a net that feeds an SRAM clock pin. Whether the 15 pins of
-  route-4 now pass at tt is not yet known: route-5 has not reached sign-off.
+  leaves from a net that feeds an SRAM clock pin. Route-6's sign-off at tt
+  leaves 4 of route-4's 15 pins over 150 ps (worst 218 ps at
+  u_trig_y.csb0_q); their cause has not yet been traced.
 - The ECO revision: its configuration, constraints by revision, census,
   hand-off views and stage (flow/eco.tcl, `make eco`) are in place; the
   stage runs on the base database that passes, which does not exist yet. A
@@ -188,17 +200,34 @@ bench and the mutants on every landing.
   an ECO stage. The trial wrote no ECO database, and `make signoff` has not
   been run.
 - Release 1.0 is not made.
-- Four mutants of the first draw survive. Each changes no value that reaches
-  a port, by the reasoning below, but the tool's proof did not decide them
-  within its time.
-  - `fce_bicubic.v`, the XY read enable widened to step cycle 0: an extra
-    read whose data nothing uses.
-  - `fce_solver.v`, `out_go` not cleared by `core_hold`: the FIFO write is
-    also gated by `core_hold`, which lasts longer than the output stage.
-  - `fce_raymodel.v`, bit 24 of the sign extension of 2^22 - θ²: that value is
-    always positive, so the bit is always 0.
-  - `fce_trig.v`, the secant register loaded in every cycle: its input holds
-    the same value until the next step's interpolation.
+- Four mutants of the first draw survive, and the tool's proof did not
+  decide them within its time. Each was run beside the unmutated design
+  through all ten bench runs, with every output compared at every clock edge
+  (a scratch bench, not kept); no output differed, while the same comparison
+  does flag a mutant that the bench catches. By the reasoning below, three
+  can change no output under any input, and the fourth only under a link
+  reset shorter than the specification's minimum, so no test was added.
+  - `fce_bicubic.v`, the XY read enable widened to step cycle 0: the extra
+    read reaches the lane product of cycle 3, which cycle 4 overwrites
+    before the sums read it in cycles 5 to 8, and a configuration access
+    already holds its own bank's select.
+  - `fce_solver.v`, `out_go` not cleared by `core_hold`: it shows only when
+    `core_hold` is high for exactly the one core cycle of step 3, cycle 12.
+    The link reset holds `core_hold` for at least three cycles, so that
+    takes an `rst_link_n` pulse in test mode under 40 ns, against the
+    145 ns minimum of the specification (section 10.3), where even the
+    unmutated design may lose a word. A sweep of 4 ns pulses with the link
+    at 20.37 ns did show it.
+  - `fce_raymodel.v`, bit 24 of the sign extension of `gain_sub_x`: that
+    value is 2^48 + 2^26 - 1 - θ² with θ² at most 2^46, so its bit 23 is
+    always 0 (never 1 in 1,430 GAIN operations of the bench).
+  - `fce_trig.v`, the secant register loaded in every cycle: it differs only
+    in step cycle 4, and the ray model reads the secants only in cycles 5 to
+    11 (no read in cycle 4 among 14,755).
+- The bench's ten runs take 69 s of simulation on RTL in all, over the 40 s
+  that the sign-off tool asks for to keep gate-level simulation and mutants
+  short (a note of its bench check, which passes). The largest are the three
+  pattern runs and `link_reset`, about 9 s each.
 
 ## Use
 

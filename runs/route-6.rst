@@ -574,6 +574,11 @@ The project's own scripts on the same final database:
 
 The other 30 macro clock pin checks pass. The two misses are read-port clock
 pins whose maximum insertion lies 0.55 to 0.65 ns after their registers'
-mean; route-4 passed this check, and the cause has not been traced. Of the
+mean; route-4 passed this check. Read on the same database, both macro
+buffers (``clkbuf_macro_u_focus_1_u_sram_clk1`` at x 2,344 µm and
+``clkbuf_macro_u_xy_11_u_sram_clk1`` at x 1,805 µm, both at y 49 µm, the
+macros' south edge) hang on ``clkbuf_inner_41`` (17 sinks) at (1,836, 256)
+µm in the channel between the two south-row macros, a level below the
+registers' leaves and 200 to 510 µm from them. Of the
 census's 152 slow nets at ss, 79 lie in the band at x 500 to 1,000 µm, the
 multiply-add array (route-4: 263 nets).

@@ -153,8 +153,13 @@ bench and the mutants on every landing.
 - The macro clock check of scripts/check_hold_clock.tcl fails on route-6's
   final database (row macro_clock_skew in signoff/pending): the read-port
   clock pins of u_focus_1 and u_xy_11 arrive 0.648 and 0.549 ns after their
-  registers' mean at ss, against 0.5 ns. Route-4 passed it. The cause has
-  not been traced; the repair round leaves the clock tree as it is.
+  registers' mean at ss, against 0.5 ns. Route-4 passed it. Both pins'
+  buffers sit at the macros' south edge (y 49 µm) and hang on one inner
+  buffer of the tree (`clkbuf_inner_41`, 17 sinks) in the channel between
+  the two south-row macros, 200 to 510 µm away, a level below the
+  registers' leaves. The fix belongs in flow/cts.tcl (feeding these macro
+  buffers from a leaf level, or sizing them for the distance), which means a
+  rebuild from the clock tree; the repair round leaves the tree as it is.
 - The post-route repair round has not finished in runs route-5 and
   route-6 (six attempts; see Status, runs/route-5.rst and
   runs/route-6.rst). Kept wires bring DRT-1231 on unchanged cells' pins, for

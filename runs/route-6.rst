@@ -578,7 +578,7 @@ mean; route-4 passed this check. Read on the same database, both macro
 buffers (``clkbuf_macro_u_focus_1_u_sram_clk1`` at x 2,344 µm and
 ``clkbuf_macro_u_xy_11_u_sram_clk1`` at x 1,805 µm, both at y 49 µm, the
 macros' south edge) hang on ``clkbuf_inner_41`` (17 sinks) at (1,836, 256)
-µm in the channel between the two south-row macros, a level below the
-registers' leaves and 200 to 510 µm from them. Of the
+µm in the channel between the two south-row macros, 200 to 510 µm from
+them. Of the
 census's 152 slow nets at ss, 79 lie in the band at x 500 to 1,000 µm, the
 multiply-add array (route-4: 263 nets).

@@ -156,8 +156,7 @@ bench and the mutants on every landing.
   registers' mean at ss, against 0.5 ns. Route-4 passed it. Both pins'
   buffers sit at the macros' south edge (y 49 µm) and hang on one inner
   buffer of the tree (`clkbuf_inner_41`, 17 sinks) in the channel between
-  the two south-row macros, 200 to 510 µm away, a level below the
-  registers' leaves. The fix belongs in flow/cts.tcl (feeding these macro
+  the two south-row macros, 200 to 510 µm away. The fix belongs in flow/cts.tcl (feeding these macro
   buffers from a leaf level, or sizing them for the distance), which means a
   rebuild from the clock tree; the repair round leaves the tree as it is.
 - The post-route repair round has not finished in runs route-5 and

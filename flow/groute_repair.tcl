@@ -67,6 +67,15 @@ set hold_margin 0.05
 set setup_margin 0.1
 estimate_parasitics -global_routing
 stage_report groute_before_repair
+
+# Slew and load on the global routes
+global_route -start_incremental -allow_congestion
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_groute_repair_design.rpt
+estimate_parasitics -global_routing
+puts "report: groute pins over the slew limit [sta::max_slew_violation_count], over the load limit [sta::max_capacitance_violation_count]"
+stage_report groute_design
 set step_start [clock seconds]
 foreach pass {1 2} {
     global_route -start_incremental -allow_congestion

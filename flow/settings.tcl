@@ -91,7 +91,11 @@ set macro_grid_halo      2.0
 # ------------------------------------------------------------------------------
 
 set tap_distance         14
-set place_density        0.6
+
+# At 0.6 timing-driven placement packed the multiply-add array to 64% in
+# 100 um bins, where routing spent most of its passes; 0.5 keeps every bin
+# under 55% for 5% more wire (run place-3)
+set place_density        0.5
 set tie_padding_sites    1
 
 # Placement prices a signal wire as met1 at its minimum width, times a scale

@@ -483,6 +483,70 @@ the placement density over the array, which needs a rebuild from placement;
 retiming the partial products, an RTL change, comes after that if the array
 still sets the routing time.
 
+Seventh attempt: the sixth repeated
+===================================
+
+The sixth attempt's round (commit a86dd2c, unchanged since 58decef) ran
+again from ``5_route.odb`` at the start of a session, to see whether the
+whole-block route converges when left to run. Every figure repeated the
+sixth attempt's up to pass 6 (repair estimate +0.026 ns, 10 slew pins, 72
+antenna nets, guides restored on 1,214 nets), then the route went on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Minutes
+   * - 0
+     - 88,495
+     - 25.8
+   * - 1
+     - 67,947
+     - 27.4
+   * - 2
+     - 64,098
+     - 24.1
+   * - 3
+     - 21,377
+     - 38.2
+   * - 4
+     - 8,286
+     - 26.1
+   * - 5
+     - 4,961
+     - 17.6
+   * - 6
+     - 4,036
+     - 18.6
+   * - 7
+     - 3,273
+     - 15.0
+   * - 8
+     - 2,661
+     - 31.0
+   * - 9
+     - 2,354
+     - 19.3
+   * - 10
+     - 1,594
+     - 37.9
+
+Part of the extra time against the sixth attempt comes from other runs on
+the machine (a sign-off run at 6 jobs and two placement trials at 6 threads).
+Pass 8 used 78 CPU minutes in 31 minutes of wall time with 8 threads, so
+most of each late pass waits on a few workers in the array. From pass 5 on,
+each pass removes only 12 to 20% of the violations, where the detailed-route
+stage went from 1,343 to none in seven passes. The route was stopped after pass
+10 (1,594 violations, 5 h 9 min after the stage started) so that the session
+could record it, and the stage wrote no ``5_3_repair.odb``. At the late
+passes' rate it would have needed several more hours, which leaves no room
+for the final stage and a sign-off run in the same session, and every later
+change to the block (the ECO revision's included) would pay the same. That
+cost, more than the round's logic, is what the flow changes of run place-3
+address: a routed block with fewer misses for the round to repair, and a
+less dense array for every route.
+
 Sign-off without the repair round
 =================================
 

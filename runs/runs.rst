@@ -249,3 +249,43 @@ for hold, on clk_core. A dash marks a figure that the stage does not produce.
      - clean (signoff drc), 0 router markers
      - 2.570
      - route-6.rst
+   * - route-6, post-route repair, seventh attempt
+     - a86dd2c
+     - The sixth attempt's round run again: 1,594 violations after pass 10 (stopped after 5 h 9 min)
+     - +0.026 (estimate)
+     - 0.000
+     - +0.033
+     - 0
+     - 1,594 (router, pass 10)
+     - \-
+     - route-6.rst
+   * - place-3, density 0.5, routability-driven (trial A)
+     - a86dd2c
+     - Placement from route-6's power grid, rejected: 62% more wire, 296 failing endpoints
+     - -0.926
+     - -95.921
+     - \-
+     - \-
+     - \-
+     - 2.618
+     - place-3.rst
+   * - place-3, density 0.5 (trial B)
+     - a86dd2c
+     - Placement from route-6's power grid, density target 0.5, 6 threads
+     - -0.200
+     - -2.599
+     - \-
+     - \-
+     - \-
+     - 2.523
+     - place-3.rst
+   * - place-3, slew repair on the global routes
+     - a86dd2c
+     - Global-route repair stage from route-6's 5_0_groute.odb with repair_design added: 0 slew and load misses
+     - -0.096
+     - -0.223
+     - +0.052
+     - 0
+     - \-
+     - \-
+     - place-3.rst

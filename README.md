@@ -47,7 +47,7 @@ the limit of three access rounds (DRT-1231 on pins of unchanged neighbours,
 Run route-6 (record runs/route-6.rst) rebuilt the block from synthesis on a
 new machine with route-5's flow and repeated every figure of route-5 through
 detailed routing exactly, in about twice the time (detailed routing 139.7
-minutes against 66). Six attempts at its post-route repair round followed.
+minutes against 66). Seven attempts at its post-route repair round followed.
 Routes over the wires that the round keeps meet DRT-1231 on outputs of
 unchanged cells, even with the wires off every net whose global route
 changed. With every signal wire off after the pre-route antenna repair
@@ -64,7 +64,15 @@ stopped in pass 7 (4,036 violations after pass 6, 87% of pass 5's markers in
 the array) when the session had to end. Two probes found that neither the
 changed guides nor the wires of the changed cells' neighbours explain
 DRT-1231 over kept wires, and that keeping the wires of everything but the
-neighbours' nets still counts 69,936 violations in the first pass. Route-6's
+neighbours' nets still counts 69,936 violations in the first pass. A
+seventh attempt ran the sixth's round again and left it running: 1,594
+violations after pass 10, removing 12 to 20% a pass, and was stopped after
+5 h 9 min. Run place-3 (record runs/place-3.rst) then judged two causes at
+the stage where they show: a placement density target of 0.5 keeps the
+array under 55% in every 100 µm bin (64% before) with better placed timing,
+and slew and load repair on the global routes removes the 27 slew and 6 load
+misses that route-6 carried from there into its routed block. Both are in
+the flow now and have not yet been routed. Route-6's
 routed block was then signed off without the repair round, as route-4's had
 been (runs/route-6.rst, section on sign-off without the repair round), so
 the figures below from sign-off are route-6's.
@@ -160,22 +168,23 @@ bench and the mutants on every landing.
   buffers from a leaf level, or sizing them for the distance), which means a
   rebuild from the clock tree; the repair round leaves the tree as it is.
 - The post-route repair round has not finished in runs route-5 and
-  route-6 (six attempts; see Status, runs/route-5.rst and
+  route-6 (seven attempts; see Status, runs/route-5.rst and
   runs/route-6.rst). Kept wires bring DRT-1231 on unchanged cells' pins, for
   a cause not yet found (not the changed guides, not the neighbours' wires),
-  so the round routes the whole block again, which takes about three hours
-  in the multiply-add array, longer than the detailed-route stage itself.
-  The same holds for the ECO revision's round. The trunk is routed without
-  its wider spacing after the round. Since every change to the routed block
-  costs a whole-block route, the next step is the lower placement density
-  over the array named below (its marker box holds cells at 60.9% of its
-  area against 45.9% for the block), which needs a rebuild from placement.
-  Detailed routing took 66 minutes in route-5 against route-4's 37, since
-  the setup repair on the global routes sized 2,640 cells up, most in the
-  multiply-add array. The array still sets setup, slew and routing time; if
-  the routed block still misses at sign-off, the next steps are a lower
-  placement density over the array and then retiming its partial products
-  (an RTL change named in README's freeze section).
+  so the round routes the whole block again, which takes more than three
+  hours in the multiply-add array, longer than the detailed-route stage
+  itself. The same holds for the ECO revision's round. The trunk is routed
+  without its wider spacing after the round.
+- The flow after commit a86dd2c carries two changes from run place-3 that
+  have not yet reached detailed routing: a placement density target of 0.5
+  (the array's densest 100 µm bin falls from 64% to 55%, placed setup from
+  -0.522 to -0.200 ns, for 4.7% more wire), and slew and load repair on the
+  global routes (27 slew and 6 load misses there in route-6, none after it),
+  so that the routed block needs less of the repair round. Both need a
+  rebuild from the floorplan stage (about four hours to detailed routing).
+  If the array still sets setup and routing time after them, retiming its
+  partial products is the next step (an RTL change named in README's freeze
+  section).
 - Clock arrival differs by about 0.4 ns between launch and capture on the
   worst array and bicubic paths (route-4: 4.305 against 3.889 ns), and the
   far-sink buffers widened the tree stage's spread from 3.837-4.494 to

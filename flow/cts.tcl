@@ -102,6 +102,16 @@ proc drives_net {inst} {
     return 0
 }
 
+# Output pin of a net's driving cell, or NULL
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
 set inner_leaves 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -275,6 +285,21 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Leaf nets that the tree builder drove itself. The leaves of this stage
+# (clkbuf_inner_*, clkbuf_far_*) hang one level lower or far from their
+# parent: in run route-6 the read-port pins of u_focus_1 and u_xy_11 took the
+# parent of a far leaf, the inner leaf net clkbuf_inner_41_net 200 to 510 um
+# away in the south-row channel, and arrived 0.55 and 0.65 ns after their
+# registers' mean at the slow corner.
+set balanced_leaf [dict create]
+foreach clock_pin $register_pins {
+    set leaf_net [$clock_pin getNet]
+    set driver   [net_driver $leaf_net]
+    dict set balanced_leaf [$leaf_net getName] [expr {$driver ne "NULL"
+        && ![string match clkbuf_inner_* [[$driver getInst] getName]]
+        && ![string match clkbuf_far_* [[$driver getInst] getName]]}]
+}
+
 # Each macro clock pin gets a leaf buffer of its own beside the pin, driven by
 # the net that feeds the leaf buffer of the nearest such register. The macro
 # then sees the same number of buffers as its registers, and its pin load and
@@ -286,6 +311,9 @@ foreach macro_pin $macro_clock_pins {
     set nearest  NULL
     set distance Inf
     foreach clock_pin $register_pins {
+        if {![dict get $balanced_leaf [[$clock_pin getNet] getName]]} {
+            continue
+        }
         lassign [pin_xy $clock_pin] x y
         set length [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$length < $distance} {
@@ -368,15 +396,6 @@ estimate_parasitics -placement
 proc pin_arrival {iterm} {
     set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     return [get_property $pin arrival_max_rise]
-}
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-            return $iterm
-        }
-    }
-    return NULL
 }
 
 set clock_arrivals {}

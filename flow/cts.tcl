@@ -166,7 +166,11 @@ foreach net [$block getNets] {
 # buffer, the command-port column 380 to 650 um from its clk_link leaf, and
 # a lane clock gate 776 um from its leaf. Sinks further than the reach below
 # from their driver get a buffer of their own beside them, one for each group
-# within the group span, fed from the same net.
+# within the group span. The buffer is fed from the net that feeds the leaf
+# buffer, one level up: fed from the leaf net itself, the wire out to it
+# stayed on that net, and at the clock-tree stage of run route-7 a clk_link
+# leaf whose far buffer stood 1 mm away gave its seven registers 285 ps of
+# clock slew at the typical corner (limit 150).
 set leaf_reach  [expr {round(200.0 * $dbu)}]
 set leaf_span   [expr {round(80.0 * $dbu)}]
 set far_leaves  0
@@ -184,6 +188,10 @@ foreach net [$block getNets] {
         continue
     }
     lassign [$driver getAvgXY] found driver_x driver_y
+    set feed_net [[[$driver getInst] findITerm A] getNet]
+    if {$feed_net eq "NULL"} {
+        set feed_net $net
+    }
     set far {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -221,7 +229,7 @@ foreach net [$block getNets] {
         $leaf setSigType CLOCK
         $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
         $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $net
+        [$buffer findITerm A] connect $feed_net
         [$buffer findITerm X] connect $leaf
         foreach entry $group {
             set iterm [lindex $entry 0]

@@ -1728,14 +1728,18 @@ wire. From there the ``clk_core`` tree has the following levels.
      - Clusters of at most 12 registers within 40 µm, one leaf buffer each.
        A register that the builder leaves on an inner net gets a leaf buffer
        of its own. A sink more than 200 µm from its leaf buffer gets a
-       buffer beside it, one for each group within 80 µm, fed from the same
-       net, since the clusters bound a leaf's diameter but not its distance
-       from the driver.
+       buffer beside it, one for each group within 80 µm, since the clusters
+       bound a leaf's diameter but not its distance from the driver. That
+       buffer is fed from the net above the leaf, so that the wire out to it
+       does not slow the clock edge at the leaf's own registers.
    * - Gated branches
      - Each gate drives a tree of its own with the same leaf rule.
    * - SRAM clock pins
      - Each pin has its own leaf buffer, fed by the parent net of the leaf
-       that clocks the nearest register of the same clock.
+       that clocks the nearest register of the same clock, among the leaves
+       that the tree builder made. The leaves added after it (for registers
+       on inner nets and for far sinks) hang lower or far from their parent,
+       and a macro pin fed beside them arrived too late.
    * - Port registers
      - The sample port registers stand at the west edge and the command port
        registers at the east edge. A sample port leaf more than 0.15 ns from

@@ -31,9 +31,47 @@ set route_arguments [list \
 
 detailed_route {*}$route_arguments
 
-# Antennas are checked and not yet repaired here. In run route-3 one round of
-# diodes after the detailed routes (3,305 for 674 nets) left guides that the
-# router refused (DRT-0352, congested guides) and the stage ended unwritten.
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# The global-route stage repairs antennas on the global routes with a ratio
+# margin; the nets that still break the rule on their detailed routes get
+# diodes here and are routed again in this session, as the flow's own
+# detailed-route script does it. In run route-3 one such round for 674 nets
+# (3,305 diodes, before the global-route repair existed) left guides that the
+# router refused (DRT-0352); in run route-6, 108 nets remained after the
+# global-route repair. Every placed cell is locked while the diodes go in, so
+# that no routed cell moves. The database as first routed is kept beside the
+# stage's result.
+set diode_master         sky130_fd_sc_hd__diode_2
+set antenna_ratio_margin 10
+set antenna_rounds_limit 2
+
+set antenna_violations [check_antennas -report_file $report_dir/5_route_antennas_first.rpt]
+puts "report: route antenna violations after the first route $antenna_violations"
+write_db $build_dir/5_route_first.odb
+
+for {set round 1} {$antenna_violations > 0 && $round <= $antenna_rounds_limit} {incr round} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    repair_antennas $diode_master -ratio_margin $antenna_ratio_margin -diode_only
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    set step_start [clock seconds]
+    detailed_route {*}$route_arguments
+    set antenna_violations [check_antennas]
+    puts [format "report: route antenna violations after diode round %d %d (route %d s)" \
+        $round $antenna_violations [expr {[clock seconds] - $step_start}]]
+}
+
 check_antennas -report_file $report_dir/5_route_antennas.rpt
 puts "report: route antenna violations [check_antennas]"
 

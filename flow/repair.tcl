@@ -47,7 +47,15 @@ round_begin repair
 # revision's 0.9 ns (specification, section 14.5)
 set repair_slew_margin 30
 
-repair_design -slew_margin $repair_slew_margin -cap_margin $cap_margin
+# Slew and load are repaired when the extracted block breaks a limit; with
+# its margin, the repair would otherwise buffer nets that keep the limit and
+# send the block through a whole route for them
+set slew_misses [sta::max_slew_violation_count]
+set load_misses [sta::max_capacitance_violation_count]
+puts "report: repair pins over the slew limit $slew_misses, over the load limit $load_misses"
+if {$slew_misses > 0 || $load_misses > 0} {
+    repair_design -slew_margin $repair_slew_margin -cap_margin $cap_margin
+}
 
 # Sizing comes ahead of buffering, so that most repairs keep their place and
 # wires. The margins cover the rerouted nets, which the repair prices by
@@ -61,6 +69,29 @@ repair_timing -hold -hold_margin $hold_margin
 
 corner_report repair_estimate
 puts [format "report: repair of slew and timing took %d s" [expr {[clock seconds] - $step_start}]]
+
+# A round that changed no cell on routed wires that keep the antenna rule
+# leaves the routes as they are: the round's route takes every signal wire
+# off (round_reroute_all) and would route the whole block for nothing. The
+# trunk nets whose spacing rule round_begin took off are not counted as
+# changed here, and get their rule back.
+set ndr_nets       $round_ndr_nets
+set round_ndr_nets {}
+set round_rerouted [dict size [round_changed_nets]]
+set round_ndr_nets $ndr_nets
+set antenna_violations [check_antennas]
+puts "report: repair nets changed $round_rerouted, nets over the antenna rule $antenna_violations"
+if {$round_rerouted == 0 && $antenna_violations == 0} {
+    global_route -end_incremental -allow_congestion
+    dict for {name rule} $round_ndr_rules {
+        [[ord::get_db_block] findNet $name] setNonDefaultRule $rule
+    }
+    puts "report: repair the routes stay as the detailed-route stage left them"
+    round_fill
+    round_report
+    write_db $build_dir/5_3_repair.odb
+    exit
+}
 
 # ------------------------------------------------------------------------------
 # Legalization, routing and fill

@@ -148,8 +148,10 @@ proc round_begin {stage} {
     # The trunk nets then lose their wires, drawn to the rule, and are routed
     # again without it (round_reroute).
     set round_ndr_nets {}
+    set ::round_ndr_rules [dict create]
     foreach net [$block getNets] {
         if {[$net getNonDefaultRule] ne "NULL"} {
+            dict set ::round_ndr_rules [$net getName] [$net getNonDefaultRule]
             $net setNonDefaultRule NULL
             lappend round_ndr_nets [$net getName]
         }

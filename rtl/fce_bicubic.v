@@ -277,12 +277,19 @@ module fce_bicubic #(
             end else begin : g_even_row
                 // A copy of row_first[0] of the lane's own drives the select,
                 // because the shared bit fans out across the block and was the
-                // slowest start of the lane products
-                (* keep *) reg odd_first;
+                // slowest start of the lane products. Each copy loads from
+                // row_first in a step cycle of its own (1 for bank 0, 2 for
+                // bank 1), before the first lane clock of cycle 3: copies
+                // loaded alike from the same input are one register to
+                // synthesis, which merged the earlier copies (loaded with
+                // row_first in cycle 0) into row_first[0] itself.
+                localparam [3:0] COPY_CYCLE = 4'd1 + COL_PARITY;
+
+                reg odd_first;
 
                 always @(posedge clk) begin
-                    if (step_run && step_cycle == 4'd0) begin
-                        odd_first <= row[0] ^ 1'b1;
+                    if (step_run && step_cycle == COPY_CYCLE) begin
+                        odd_first <= row_first[0];
                     end
                 end
 

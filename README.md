@@ -136,18 +136,23 @@ bandwidth uses in full. The RTL rejects any other value.
 
 ## RTL freeze
 
-The RTL is frozen at commit fe32707, the last commit that changed rtl/.
+The RTL was frozen at commit fe32707. From the freeze on, an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit. `make ci` runs `signoff` coverage with the bench and the mutants on
+every landing.
 
-| Figure | Value | Source |
+| Figure | At the freeze (fe32707) | Now (826a930) | Source |
+|---|---|---|---|
+| `LANES` | 12 | 12 | rtl/dibba_fce.v |
+| Synthesized cells | 107,193 | 107,060 | Yosys statistics, build/dibba_fce/reports/1_synth_stat.txt |
+| Standard-cell area after synthesis | 569,295 µm² (0.569 mm²) | 568,060 µm² | floorplan stage log |
+| Die at 45% utilization by the plan's definition | 3,188.26 x 1,781.60 µm (5.680 mm²) | the same | floorplan stage log |
+
+Changes since the freeze:
+
+| Commit | Change | Reason |
 |---|---|---|
-| `LANES` | 12 | rtl/dibba_fce.v |
-| Synthesized cells | 107,193 | Yosys statistics, build/dibba_fce/reports/1_synth_stat.txt |
-| Standard-cell area after synthesis | 569,295 µm² (0.569 mm²) | floorplan stage log |
-| Die at 45% utilization by the plan's definition | 3,188.26 x 1,781.60 µm (5.680 mm²) | floorplan stage log |
-
-From the freeze on, an RTL change needs a reason from a report, a review or a
-failing test, named in its commit. `make ci` runs `signoff` coverage with the
-bench and the mutants on every landing.
+| 826a930 | fce_bicubic.v: the even-row lanes' copies of `row_first[0]` load from `row_first` in step cycles 1 and 2 instead of from `row` in cycle 0 | Run route-7's global-route timing: the worst setup endpoints (-0.323 ns, `u_bicubic.g_bank[1].product_focus[29]`) started at `u_bicubic.row_first[0]`. Yosys had merged the two `(* keep *)` copies, loaded alike from the same input, into `row_first[0]` itself, so the lane copies of the earlier fix did not exist in the netlist. Loaded in cycles of their own, they stay two registers. Bench 14 of 14, coverage 3 of 3, mutants 2 of 2 with the same four survivors, four-state check pass |
 
 ## Open items
 

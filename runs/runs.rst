@@ -289,3 +289,23 @@ for hold, on clk_core. A dash marks a figure that the stage does not produce.
      - \-
      - \-
      - place-3.rst
+   * - route-7
+     - 480bbbe, 2a1a150 (RTL fe32707)
+     - Final views without the post-route repair round; whole sign-off: FAIL, 24 passed (setup, hold at ff by 3 ps, 1 slew and 2 load pins, 5 antenna nets)
+     - -0.200
+     - -1.084
+     - -0.003
+     - 0
+     - 0
+     - 0.828 (cells, sign-off)
+     - route-7.rst
+   * - route-7, setup pass after the diodes (trial)
+     - 480bbbe
+     - Global-route repair stage from route-7's 5_0_groute.odb with a third setup pass after the antenna repair, rejected
+     - -0.378
+     - -4.360
+     - +0.053
+     - 0
+     - \-
+     - \-
+     - route-7.rst

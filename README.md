@@ -8,10 +8,10 @@ the X and Y mirror commands and the focus command on a 50 MHz link. The block
 is hardened flat in sky130hd with eight SRAM macros. The specification is
 doc/plan.rst and the port-level description is doc/interface.rst.
 
-![Routed block, run route-6](runs/route-6.png)
+![Routed block, run route-7](runs/route-7.png)
 
-The picture is the routed block of run route-6 (routed by the flow of commit
-80694fe, final views made at commit a86dd2c without the post-route repair
+The picture is the routed block of run route-7 (flow of commits 480bbbe
+and 2a1a150, RTL of the freeze, final views without the post-route repair
 round), drawn by scripts/layout_image.py: the
 trig, XY and focus SRAM rows in the north and south, the logic band between
 them, the sample port registers at the west edge, the command port registers
@@ -21,61 +21,42 @@ corner. Earlier pictures are in runs/.
 ## Status
 
 The block is not signed off. The RTL, the bench, the constraints and the flow
-to GDS are in place, and the RTL is frozen. The last whole `signoff run` was
-made on run route-6's routed block without its post-route repair round
-(SIGNOFF FAIL, 25 checks passed; misses in signoff/pending): setup -0.269 ns
-at ss on 17 endpoints, 50 slew and 5 load misses, 108 antenna nets and
-clock-pin slew on 4 pins, with hold, DRC, LVS, routing, IR drop and
-equivalence passing. The post-route repair round, which is meant to close
-the first three, has not yet finished a route.
+to GDS are in place. The last whole `signoff run` was made on run route-7's
+routed block without its post-route repair round (SIGNOFF FAIL, 24 checks
+passed; misses in signoff/pending): setup -0.200 ns at ss on 11 endpoints,
+hold -0.003 ns at ff on 2 endpoints, 1 slew pin and 2 SRAM output pins over
+their load limit, and 5 antenna nets, with the clock checks, DRC, LVS,
+routing, IR drop, equivalence, gate-level simulation, coverage and mutants
+passing. The clocks check itself reported a failure only because route-6's
+pending row for it still stood; that row is gone.
 
-Run route-5 (commits f086092, 94997f5 and the round's fixes after them,
-record runs/route-5.rst) rebuilt the block from the clock tree stage with
-setup repaired on the global routes, ahead of detailed routing, in a stage
-of its own (flow/groute_repair.tcl), and a buffer beside each clock sink far
-from its leaf. On the kit's extraction of its routed block, setup at ss is
--0.269 ns on 17 endpoints (route-4: -1.181 ns on 200), hold holds at every
-corner, 50 pins are over the slew limit (route-4: 99) and the detailed router
-left no marker. The post-route repair's estimate is +0.026 ns with 10 slew
-misses. Its round did not finish: the first attempt stopped in antenna
-repair (GRT-0183 with the trunk's spacing rule on), the second at the
-detailed router (DRT-0352, congested guides after an incremental global
-route that allowed congestion), and the third, with both causes removed, at
-the limit of three access rounds (DRT-1231 on pins of unchanged neighbours,
-1,108,704 violations in the first pass of its third route).
+Runs route-1 to route-6 (records in runs/) built the flow to GDS and found
+the causes of the earlier misses: the SRAM rails that broke DRC and LVS,
+the parasitics gap between the flow and sign-off, setup repair on the global
+routes, and a post-route repair round whose whole-block route met DRT-1231
+over kept wires and did not finish in seven attempts (runs/route-6.rst).
+Run place-3 then set a placement density of 0.5 and slew and load repair on
+the global routes.
 
-Run route-6 (record runs/route-6.rst) rebuilt the block from synthesis on a
-new machine with route-5's flow and repeated every figure of route-5 through
-detailed routing exactly, in about twice the time (detailed routing 139.7
-minutes against 66). Seven attempts at its post-route repair round followed.
-Routes over the wires that the round keeps meet DRT-1231 on outputs of
-unchanged cells, even with the wires off every net whose global route
-changed. With every signal wire off after the pre-route antenna repair
-(commit 30bfe24) the round routed without DRT-1231, but stood at 20,806
-violations after pass 5 (the detailed-route stage: 1,343), 97% of them in
-the multiply-add array, and was stopped. The round's incremental global
-route had rerouted about 1,300 nets in the array, most of them untouched by
-the repair, onto lower layers. The sixth attempt (commit 58decef) gives the
-1,214 nets that the round left alone their global routes of before the round
-back, and then routes the whole block: it converged faster than the fifth
-(21,377 violations after pass 3 against 36,447) but still more slowly than
-the detailed-route stage (15,011), at 13 to 33 minutes a pass, and was
-stopped in pass 7 (4,036 violations after pass 6, 87% of pass 5's markers in
-the array) when the session had to end. Two probes found that neither the
-changed guides nor the wires of the changed cells' neighbours explain
-DRT-1231 over kept wires, and that keeping the wires of everything but the
-neighbours' nets still counts 69,936 violations in the first pass. A
-seventh attempt ran the sixth's round again and left it running: 1,594
-violations after pass 10, removing 12 to 20% a pass, and was stopped after
-5 h 9 min. Run place-3 (record runs/place-3.rst) then judged two causes at
-the stage where they show: a placement density target of 0.5 keeps the
-array under 55% in every 100 µm bin (64% before) with better placed timing,
-and slew and load repair on the global routes removes the 27 slew and 6 load
-misses that route-6 carried from there into its routed block. Both are in
-the flow now and have not yet been routed. Route-6's
-routed block was then signed off without the repair round, as route-4's had
-been (runs/route-6.rst, section on sign-off without the repair round), so
-the figures below from sign-off are route-6's.
+Run route-7 (record runs/route-7.rst) rebuilt the block from synthesis with
+those changes and two clock-tree fixes: SRAM clock pins now hang on a leaf
+that the tree builder made (route-6's two late read-port pins hung on a far
+leaf's net), and far-sink buffers are fed from the net above their leaf
+(a 1 mm wire on a clk_link leaf had given its registers 285 ps of clock
+slew). The detailed-route stage now gives the nets that still break the
+antenna rule diodes and routes them again in the same session: 117 nets to
+18 to 5, with no router marker. The first detailed route took about 48
+minutes on a quiet machine. Against route-6's sign-off, setup went from
+-0.269 to -0.200 ns, slew misses from 50 to 1, load misses from 5 to 2,
+antenna nets from 108 to 5, and the clock-pin slew and macro clock checks now
+pass.
+
+Route-7's worst setup paths were no longer in the multiply-add array but in
+the bicubic lanes, all starting at `u_bicubic.row_first[0]`. The lanes'
+own copies of that bit, added for this path before the freeze, had been
+merged into it by synthesis. The RTL change of commit 826a930 keeps them
+apart (see RTL freeze). Run route-8 builds that RTL; on its global routes
+setup is -0.020 ns on 1 endpoint, against route-7's -0.323 ns on 25.
 
 The targets and the measured results are given in the following table. Each
 figure names the commit and the run that produced it.
@@ -89,11 +70,11 @@ figure names the commit and the run that produced it.
 | Focus error, formed at θ2 | 1 focus LSB | 0.13 focus LSB | model/sweep.py |
 | Bench runs | all pass | 10 of 10 | signoff bench, fe32707 |
 | Coverage, lines and branches | 90% | 100% of 476 lines, 100% of 304 branches | signoff coverage, run route-3 |
-| Mutants | 85% of all, 70% of control | 90% (27 of 30), 95% (19 of 20); 4 survivors | signoff mutants, run route-6 |
+| Mutants | 85% of all, 70% of control | 90% (27 of 30), 95% (19 of 20); the same 4 survivors on the RTL of 826a930 | signoff mutants, runs route-7 (RTL fe32707) and 826a930 |
 | Control outputs known after reset | no X | pass, RTL and synthesized netlist | scripts/check_four_state.sh |
 | Cells with scan | planned size 107,193 at synthesis (first estimate about 38,000); limit 214,000 | 107,193 after synthesis | run place-2 |
 | Die area | at most 5,681,000 µm² | 3,188.26 x 1,781.60 µm = 5,680,204 µm² | run place-2 |
-| Standard-cell area | 0.45 mm² (plan estimate) | 0.569 mm² after synthesis, 0.798 mm² routed in route-6 (0.789 in route-4, 0.863 in route-3); 45.9% utilization as sign-off counts it in route-4 | runs place-2, route-4 and route-6 |
+| Standard-cell area | 0.45 mm² (plan estimate) | 0.569 mm² after synthesis, 0.828 mm² routed in route-7 (0.798 in route-6, 0.863 in route-3); 45.9% utilization as sign-off counts it in route-4 | runs place-2, route-4, route-6 and route-7 |
 | Utilization at the floorplan | 45% | 45.0% (47.0% placed) | scripts/check_floorplan.tcl, run place-2 |
 | Die, 1.8:1 | about 3,045 x 1,691 µm | 3,188.26 x 1,781.60 µm | run place-2 |
 | Placed setup WNS, clk_core, slow corner | -0.625 ns or better | -0.074 ns | run place-2 |
@@ -108,24 +89,24 @@ figure names the commit and the run that produced it.
 | Setup, routed, kit's extraction, clk_core, slow | 0 ns or better | -0.269 ns, 17 endpoints, before the post-route repair; +0.026 ns by the repair's estimate | flow/repair.tcl, run route-5 |
 | Hold, routed, kit's extraction, clk_core | 0 ns or better | +0.260 ss, +0.098 tt, +0.033 ff | flow/repair.tcl, run route-5 |
 | Pins over 1.2 ns, routed, kit's extraction | 0 | 50 before the post-route repair, 10 by its estimate | flow/repair.tcl, run route-5 |
-| Setup, every mode and corner, by signoff | 0 ns or better | -0.269 ns, func, ss_100C_1v60, 17 endpoints, without the post-route repair (route-4: -1.181 ns, 200 endpoints) | signoff slack, run route-6 |
-| Hold, every mode and corner, by signoff | 0 ns or better | pass in func and shift at ss, tt and ff, +0.033 ns at ff | signoff slack, run route-6 |
-| Max transition | 1.2 ns | 50 pins over at ss, worst 2.978 ns, without the post-route repair (route-4: 99) | signoff electrical, run route-6 |
-| Max capacitance | Liberty limits | 5 pins over at ss, worst u_config.reg_inv_y[1]/Q 203.9 fF against 102.5 (route-4: 20) | signoff electrical, run route-6 |
-| Clock port skew, clk_core | 0.5 ns | pass at ss, tt and ff, 0.317 ns at ss | signoff clocks, run route-6 |
-| Clock-pin slew at tt | 150 ps | 218 ps on 4 of 3,682 pins (route-4: 231 ps on 15) | signoff clocks, run route-6 |
-| Nets over the ECO's 0.9 ns, hold endpoints under 20 ps | for the ECO revision | 152 nets at ss (5 at tt, 1 at ff), no endpoint at any corner, on sign-off's parasitics, without the repair stage | scripts/eco_census.tcl, run route-6 |
-| Hold buffers | under 8% of cell area | 0.19% at the final stage | scripts/check_hold_clock.tcl, run route-6 |
-| Macro clock pins against their registers | within 0.5 ns | fails on 2 of 32 pin checks: u_focus_1.u_sram/clk1 +0.648 ns and u_xy_11.u_sram/clk1 +0.549 ns at ss (route-4: pass) | scripts/check_hold_clock.tcl, run route-6 |
-| Scan chains | 8, none mixing clocks | 7 x 514 to 515 on clk_core, 81 on clk_link; shift passes on the final netlist | scripts/check_scan_shift.sh, run route-6 |
-| Global-route overflow | 0 | 4 cells, 0 after repair | run route-6 |
-| Detailed-route markers | 0 | 0 | router and signoff routing, run route-6 |
-| Static IR drop, fed at the met5 strap ends | 3% per rail | 0.36% (6.5 mV), worst rail | signoff ir, run route-6 |
-| Antenna rule | 0 nets | 108 nets, without the post-route round (route-4: 92) | signoff antenna, run route-6 |
-| LVS | clean | clean | signoff lvs, run route-6 |
-| DRC by the kit's deck | clean | clean (density not checked) | signoff drc, run route-6 |
-| Gate-level simulation, synthesized and final netlists | all runs pass | pass | signoff gatesim, run route-6 |
-| Equivalence, final netlist against synthesis and RTL | proved | pass (4 of 12,484 compare points by 20,000 random cycles) | signoff equiv and rtl, run route-3 |
+| Setup, every mode and corner, by signoff | 0 ns or better | -0.200 ns, func, ss_100C_1v60, 11 endpoints in the bicubic lanes, without the post-route repair (route-6: -0.269 ns, 17 endpoints) | signoff slack, run route-7 |
+| Hold, every mode and corner, by signoff | 0 ns or better | -0.003 ns at ff on 2 endpoints in both modes; pass at ss and tt (route-6: +0.033 ns at ff) | signoff slack, run route-7 |
+| Max transition | 1.2 ns | 1 pin over at ss, u_focus_1.u_sram/csb1 1.221 ns, without the post-route repair (route-6: 50) | signoff electrical, run route-7 |
+| Max capacitance | Liberty limits | 2 SRAM output pins over at ss and tt, worst u_xy_11.u_sram/dout0[31] 33.56 fF against 27.56 (route-6: 5) | signoff electrical, run route-7 |
+| Clock port skew, clk_core | 0.5 ns | pass at ss, tt and ff, 0.324 ns at ss | signoff clocks, run route-7 |
+| Clock-pin slew at tt | 150 ps | 99 ps, worst of 3,682 pins (route-6: 218 ps on 4) | signoff clocks, run route-7 |
+| Nets over the ECO's 0.9 ns, hold endpoints under 20 ps | for the ECO revision | 113 nets at ss, none at tt or ff; 7 hold endpoints at ff, none at ss or tt; on sign-off's parasitics, without the repair stage | scripts/eco_census.tcl, run route-7 |
+| Hold buffers | under 8% of cell area | 0.16% at the final stage | scripts/check_hold_clock.tcl, run route-7 |
+| Macro clock pins against their registers | within 0.5 ns | pass, all 32 pin checks within -0.198 to +0.187 ns (route-6: two over, +0.648 ns) | scripts/check_hold_clock.tcl, run route-7 |
+| Scan chains | 8, none mixing clocks | 7 x 514 to 515 on clk_core, 81 on clk_link; shift passes on the final netlist | scripts/check_scan_shift.sh, run route-7 |
+| Global-route overflow | 0 | 3 cells, 0 after repair | run route-7 |
+| Detailed-route markers | 0 | 0 | router and signoff routing, run route-7 |
+| Static IR drop, fed at the met5 strap ends | 3% per rail | 0.36% (6.5 mV), worst rail | signoff ir, run route-7 |
+| Antenna rule | 0 nets | 5 nets after the detailed-route stage's diode rounds, without the post-route round (route-6: 108) | signoff antenna, run route-7 |
+| LVS | clean | clean | signoff lvs, run route-7 |
+| DRC by the kit's deck | clean | clean (density not checked) | signoff drc, run route-7 |
+| Gate-level simulation, synthesized and final netlists | all runs pass | pass | signoff gatesim, run route-7 |
+| Equivalence, final netlist against synthesis and RTL | proved | pass (4 of 12,484 compare points by 20,000 random cycles) | signoff equiv and rtl, run route-7 |
 
 The cell count is 2.8 times the plan's estimate, while the area is 26% above
 it. The synthesis script maps for delay into many small cells (52,000 of them
@@ -156,51 +137,29 @@ Changes since the freeze:
 
 ## Open items
 
-- The misses of run route-6's whole `signoff run`, each a row in
-  signoff/pending: setup by 0.269 ns on 17 endpoints before the post-route
-  repair, 50 slew and 5 load misses, 108 antenna nets and clock-pin slew on
-  4 pins. The record check also failed, because cell area, power, wire
-  length and excepted endpoints have moved from the recorded route-3
-  figures in runs/signoff.csv, which are renewed with `--record` on the
-  repaired block.
-- The macro clock check of scripts/check_hold_clock.tcl fails on route-6's
-  final database (row macro_clock_skew in signoff/pending): the read-port
-  clock pins of u_focus_1 and u_xy_11 arrive 0.648 and 0.549 ns after their
-  registers' mean at ss, against 0.5 ns. Route-4 passed it. Both pins'
-  buffers sit at the macros' south edge (y 49 µm) and hang on one inner
-  buffer of the tree (`clkbuf_inner_41`, 17 sinks) in the channel between
-  the two south-row macros, 200 to 510 µm away. The fix belongs in flow/cts.tcl (feeding these macro
-  buffers from a leaf level, or sizing them for the distance), which means a
-  rebuild from the clock tree; the repair round leaves the tree as it is.
-- The post-route repair round has not finished in runs route-5 and
-  route-6 (seven attempts; see Status, runs/route-5.rst and
-  runs/route-6.rst). Kept wires bring DRT-1231 on unchanged cells' pins, for
-  a cause not yet found (not the changed guides, not the neighbours' wires),
-  so the round routes the whole block again, which takes more than three
-  hours in the multiply-add array, longer than the detailed-route stage
-  itself. The same holds for the ECO revision's round. The trunk is routed
-  without its wider spacing after the round.
-- The flow after commit a86dd2c carries two changes from run place-3 that
-  have not yet reached detailed routing: a placement density target of 0.5
-  (the array's densest 100 µm bin falls from 64% to 55%, placed setup from
-  -0.522 to -0.200 ns, for 4.7% more wire), and slew and load repair on the
-  global routes (27 slew and 6 load misses there in route-6, none after it),
-  so that the routed block needs less of the repair round. Both need a
-  rebuild from the floorplan stage (about four hours to detailed routing).
-  If the array still sets setup and routing time after them, retiming its
-  partial products is the next step (an RTL change named in README's freeze
-  section).
+- The misses of run route-7's whole `signoff run`, each a row in
+  signoff/pending: setup by 0.200 ns on 11 bicubic-lane endpoints and hold
+  by 3 ps at ff on 2, one slew pin and two SRAM output pins over their load
+  limit, and 5 antenna nets, all without the post-route repair round. The
+  record check also failed, because cell area, power, wire length and
+  excepted endpoints have moved from the recorded route-3 figures in
+  runs/signoff.csv, which are renewed with `--record` on the repaired block.
+- Run route-8 (the RTL of 826a930) is routed only as far as its report in
+  runs/ says; its post-route repair round, final views and sign-off are
+  still to run.
+- The post-route repair round routes the whole block again whenever it
+  changes a cell (runs route-5 and route-6, seven attempts, none finished):
+  kept wires bring DRT-1231 on unchanged cells' pins, for a cause not yet
+  found. The same holds for the ECO revision's round. Route-7's detailed
+  route of the whole block took about 48 minutes at density 0.5, so such a
+  round now costs about an hour rather than the five of route-6. A round
+  that changes nothing keeps the routes (commit 9a994dc); that path has not
+  yet run.
 - Clock arrival differs by about 0.4 ns between launch and capture on the
-  worst array and bicubic paths (route-4: 4.305 against 3.889 ns), and the
-  far-sink buffers widened the tree stage's spread from 3.837-4.494 to
-  3.744-4.670 ns. Neither is a sign-off limit, but both cost setup.
+  worst array and bicubic paths (route-4: 4.305 against 3.889 ns). Not a
+  sign-off limit, but it costs setup.
 - flow/cts.tcl creates the inner-net and far-sink leaf buffers with two
   copies of the same seven lines.
-- Clock-pin slew: run route-5 gives each clock sink more than 200 µm from
-  its leaf buffer a buffer beside it (22 buffers) and no longer feeds port
-  leaves from a net that feeds an SRAM clock pin. Route-6's sign-off at tt
-  leaves 4 of route-4's 15 pins over 150 ps (worst 218 ps at
-  u_trig_y.csb0_q); their cause has not yet been traced.
 - The ECO revision: its configuration, constraints by revision, census,
   hand-off views and stage (flow/eco.tcl, `make eco`) are in place; the
   stage runs on the base database that passes, which does not exist yet. A

@@ -249,6 +249,44 @@ none at tt or ff; hold endpoints under 20 ps: none at ss or tt, 7 at ff,
 all between x 1500 and 2500 µm (worst ``u_bicubic.frac_y_held[0]`` -0.003
 ns, then ``u_focus_0.dout0[19]`` -0.002 ns).
 
+The repair round's estimate, and DRT-1231 over kept wires
+========================================================
+
+The post-route repair session (flow/repair.tcl of commit 9a994dc) ran on
+this run's ``5_route.odb`` in a folder of its own (4 threads), with the
+round's ``round_reroute_all`` set to 0 so that the wires of the nets that
+it does not change stay, and stopped before its route:
+
+::
+
+    report: route_extracted pins over the slew limit 1
+    report: repair pins over the slew limit 1, over the load limit 2
+    report: repair_estimate clk_core slow setup WNS 0.037 ns TNS 0.000 ns (0 failing endpoints)
+    report: repair_estimate clk_core fast hold WNS 0.033 ns TNS 0.000 ns (0 failing endpoints)
+    report: repair_estimate pins over the slew limit 0
+    report: repair nets changed 1010, nets over the antenna rule 31
+    report: repair global routes of before the round restored on 214 unchanged nets, 128842 unchanged nets kept theirs
+
+In that new session ``check_antennas`` counts 31 nets on the same routes
+where the detailed-route stage's session and sign-off counted 5; the cause
+was not looked into. Two single-pass routes then ran on the written
+database in new sessions (4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Result
+   * - ``detailed_route -droute_end_iter 1``
+     - DRT-1231 on ``clkbuf_leaf_246_clk_core_regs/X`` at the start of the
+       first pass, as in route-6
+   * - the same with ``-no_pin_access``
+     - the router aborted (an assertion on the pin-access vector in
+       ``GuideProcessor::genGuides``, signal 6) before routing
+
+Skipping pin access is therefore no way round DRT-1231; the round keeps
+routing the whole block after taking every signal wire off.
+
 What stays open
 ===============
 

@@ -48,6 +48,11 @@ set diode_master         sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin 10
 set antenna_rounds_limit 2
 
+# The tie cells keep their padding, as in every placing stage: in run route-8
+# a diode of these rounds stood between two tie cells of u_focus_0, and the
+# repair round's placement check then failed (DPL-0011, DPL-0033)
+set_placement_padding -masters $tie_master -left $tie_padding_sites -right $tie_padding_sites
+
 set antenna_violations [check_antennas -report_file $report_dir/5_route_antennas_first.rpt]
 puts "report: route antenna violations after the first route $antenna_violations"
 write_db $build_dir/5_route_first.odb

@@ -309,3 +309,13 @@ for hold, on clk_core. A dash marks a figure that the stage does not produce.
      - \-
      - \-
      - route-7.rst
+   * - route-8
+     - 826a930 (RTL), 9a994dc (flow)
+     - Final views without the post-route repair round (the round stopped at its placement check); whole sign-off: FAIL, 26 passed, only 4 antenna nets and the record open
+     - +0.058
+     - 0.000
+     - +0.020
+     - 0
+     - 0
+     - 0.811 (cells, sign-off)
+     - route-8.rst

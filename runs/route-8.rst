@@ -118,7 +118,7 @@ Final views without the repair round, and sign-off
 As for route-7, fill, the final stage (``FINAL_INPUT``) and the GDS were
 made from ``5_route.odb`` in a folder of their own, and the whole
 ``signoff run signoff/dibba_fce.toml -D layout=FOLDER -j 6`` ran on them
-from the project folder at commit 3667bb0 (the RTL of this run), without
+from the project folder at commit ba89892 (the RTL of this run), without
 ``--record``, in 41 minutes:
 
 ::

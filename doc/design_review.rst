@@ -196,3 +196,37 @@ test or run that covers each.
        leaves them unchanged, and SRAM contents survive both.
      - ``test=backpressure``, the registers read back after a link reset alone
        and after a core reset alone
+
+Later changes
+=============
+
+Changes to the design after the RTL freeze are reviewed in the same way and
+listed here as L1 onwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 31 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - The even-row bicubic lanes select their focus word with copies of
+       ``row_first[0]`` of their own, meant to keep the shared bit's fanout
+       off the lane products. The copies were loaded from the same input in
+       the same cycle as ``row_first``, so synthesis merged all three into
+       one register, and the lane products started from the shared bit
+       again: 0.32 ns short at the slow corner on the global routes of run
+       route-7.
+     - Timing
+     - Fixed (commit 826a930). Lane copy n loads from ``row_first[0]`` in
+       step cycle n + 1, which synthesis cannot merge with ``row_first`` or
+       with the other copy. Both copies hold their value before the first
+       lane clock of step cycle 3, and ``row_first`` does not change within
+       a step, so every lane product sees the same select as before. No
+       port value changes.
+     - The bench (all 14 items), coverage and the mutant draw, unchanged;
+       the ``signoff`` ``equiv`` and ``rtl`` checks on run route-8; the two
+       registers in route-8's synthesized netlist

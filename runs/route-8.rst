@@ -163,3 +163,28 @@ The detailed-route stage runs again with the tie cells' padding, then the
 repair round (which will route the whole block for its hold margin and the
 antenna nets), the final stage and a whole sign-off with ``--record``; then
 the ECO revision on that database.
+
+ECO estimate on this base
+=========================
+
+The ECO stage (flow/eco.tcl) ran on this run's final database in a folder
+of its own (4 threads), up to its placement:
+
+::
+
+    report: eco_base clk_core fast hold WNS 0.001 ns TNS 0.000 ns (0 failing endpoints)
+    report: eco_base pins over the slew limit 557
+    [INFO RSZ-0039] Resized 261 instances.
+    [INFO RSZ-0038] Inserted 142 buffers in 238 nets.
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    report: eco_estimate clk_core slow setup WNS 0.058 ns TNS 0.000 ns (0 failing endpoints)
+    report: eco_estimate clk_core fast hold WNS 0.015 ns TNS 0.000 ns (0 failing endpoints)
+    report: eco_estimate pins over the slew limit 32
+
+With the revision's 60 ps of hold uncertainty the base already holds at
+every corner (+0.001 ns at ff); the 0.9 ns transition limit takes 142
+buffers and 261 resized cells by the estimate, with 32 pins still over it.
+The stage then stopped at the same placement check as the repair round
+(the diode between the two tie cells of ``u_focus_0``), so it placed,
+routed and counted nothing; the goals of 1,200 added and 400 moved cells
+are not yet measured.

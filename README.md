@@ -162,6 +162,12 @@ Changes since the freeze:
   sign-off limit, but it costs setup.
 - flow/cts.tcl creates the inner-net and far-sink leaf buffers with two
   copies of the same seven lines.
+- The ECO stage's estimate on route-8's final database (runs/route-8.rst):
+  the base already holds with 60 ps of hold uncertainty (+0.001 ns at ff);
+  the 0.9 ns limit takes 142 buffers and 261 resized cells and still leaves
+  32 pins over it by the estimate, so the stage's slew margin needs another
+  look. The stage stopped at the tie-padding placement check, before its
+  route.
 - The ECO revision: its configuration, constraints by revision, census,
   hand-off views and stage (flow/eco.tcl, `make eco`) are in place; the
   stage runs on the base database that passes, which does not exist yet. A

@@ -77,7 +77,7 @@ $(STAMPS)/groute_repair.sum: $(BUILD)/5_0_groute.odb FORCE
 	@scripts/stamp.sh $@ flow/groute_repair.tcl flow/stage.tcl $(FLOW_COMMON) $(BUILD)/5_0_groute.odb
 
 $(STAMPS)/droute.sum: $(BUILD)/5_1_groute.odb FORCE
-	@scripts/stamp.sh $@ flow/droute.tcl flow/stage.tcl $(FLOW_COMMON) $(BUILD)/5_1_groute.odb
+	@scripts/stamp.sh $@ flow/droute.tcl flow/round.tcl flow/stage.tcl $(FLOW_COMMON) $(BUILD)/5_1_groute.odb
 
 $(STAMPS)/repair.sum: $(BUILD)/5_route.odb FORCE
 	@scripts/stamp.sh $@ flow/repair.tcl flow/round.tcl flow/round_route.tcl flow/extract.tcl flow/stage.tcl $(FLOW_COMMON) $(BUILD)/5_route.odb

@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/stage.tcl
+source flow/round.tcl
 set_thread_count $threads
 
 source flow/libraries.tcl
@@ -44,13 +45,14 @@ detailed_route {*}$route_arguments
 # global-route repair. Every placed cell is locked while the diodes go in, so
 # that no routed cell moves. The database as first routed is kept beside the
 # stage's result.
-set diode_master         sky130_fd_sc_hd__diode_2
-set antenna_ratio_margin 10
+
+# The diode master and the ratio margin are the repair round's
+# (flow/round.tcl); this stage routes at most two diode rounds.
 set antenna_rounds_limit 2
 
-# The tie cells keep their padding, as in every placing stage: in run route-8
-# a diode of these rounds stood between two tie cells of u_focus_0, and the
-# repair round's placement check then failed (DPL-0011, DPL-0033)
+# The tie cells keep their padding, as in every placing stage; the diodes of
+# these rounds are placed around the locked cells with it
+# (repair_antennas_locked in flow/round.tcl)
 set_placement_padding -masters $tie_master -left $tie_padding_sites -right $tie_padding_sites
 
 set antenna_violations [check_antennas -report_file $report_dir/5_route_antennas_first.rpt]
@@ -65,11 +67,7 @@ for {set round 1} {$antenna_violations > 0 && $round <= $antenna_rounds_limit} {
             lappend locked $inst
         }
     }
-    repair_antennas $diode_master -ratio_margin $antenna_ratio_margin -diode_only
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
+    repair_antennas_locked $locked -ratio_margin $antenna_ratio_margin -diode_only
     set step_start [clock seconds]
     detailed_route {*}$route_arguments
     set antenna_violations [check_antennas]

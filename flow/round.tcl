@@ -186,6 +186,40 @@ proc unlock {locked} {
     }
 }
 
+# repair_antennas with the cells of LOCKED held in place. The command
+# legalizes its new diodes around locked cells without the tie cells'
+# padding: in run route-8 it put ANTENNA_3055 into the two-site gap between
+# the tie cells u_focus_0.u_sram_48 and u_focus_0.u_sram_49, and the next
+# placement check failed (DPL-0011, DPL-0033). Its new diodes come out FIRM;
+# they are placed again here around the locked cells, which the detailed
+# placer does with the padding, and only a diode on an illegal site moves.
+# Returns the number of new diodes.
+proc repair_antennas_locked {locked args} {
+    global diode_master
+    set block [ord::get_db_block]
+    set firm_before {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            dict set firm_before [$inst getName] 1
+        }
+    }
+    repair_antennas $diode_master {*}$args
+    set new_diodes {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getName] eq $diode_master
+            && ![dict exists $firm_before [$inst getName]]} {
+            $inst setPlacementStatus PLACED
+            lappend new_diodes $inst
+        }
+    }
+    if {[llength $new_diodes] > 0} {
+        detailed_placement
+    }
+    unlock $locked
+    check_placement -verbose
+    return [llength $new_diodes]
+}
+
 # Only new and resized cells move
 proc round_place {} {
     set locked [lock_unchanged]
@@ -355,9 +389,7 @@ proc round_antennas_before_route {} {
     global round_stage diode_master antenna_ratio_margin
     set violations [check_antennas]
     if {$violations > 0} {
-        set locked [lock_unchanged]
-        repair_antennas $diode_master -ratio_margin $antenna_ratio_margin
-        unlock $locked
+        repair_antennas_locked [lock_unchanged] -ratio_margin $antenna_ratio_margin
     }
     puts "report: $round_stage nets over the antenna rule before routing $violations"
 }

@@ -113,9 +113,7 @@ while {1} {
             dict set diodes_before [$inst getName] 1
         }
     }
-    set locked [lock_unchanged]
-    repair_antennas $diode_master -ratio_margin $antenna_ratio_margin
-    unlock $locked
+    repair_antennas_locked [lock_unchanged] -ratio_margin $antenna_ratio_margin
     set diode_nets {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq $diode_master && ![dict exists $diodes_before [$inst getName]]} {

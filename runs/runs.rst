@@ -319,3 +319,13 @@ for hold, on clk_core. A dash marks a figure that the stage does not produce.
      - 0
      - 0.811 (cells, sign-off)
      - route-8.rst
+   * - route-9
+     - 826a930 (RTL), dceb98a (flow)
+     - Route-8's block from the detailed-route stage, with the repair round; whole sign-off: every design check passes, the first run failed only on the stale antenna pending row
+     - +0.069
+     - 0.000
+     - +0.021
+     - 0
+     - 0
+     - 0.811 (cells, sign-off)
+     - route-9.rst

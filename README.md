@@ -8,11 +8,11 @@ the X and Y mirror commands and the focus command on a 50 MHz link. The block
 is hardened flat in sky130hd with eight SRAM macros. The specification is
 doc/plan.rst and the port-level description is doc/interface.rst.
 
-![Routed block, run route-8](runs/route-8.png)
+![Routed block, run route-9](runs/route-9.png)
 
-The picture is the routed block of run route-8 (RTL of commit 826a930, flow
-of commit 9a994dc, final views without the post-route repair round), drawn
-by scripts/layout_image.py: the
+The picture is the routed block of run route-9 (RTL of commit 826a930, flow
+of commit dceb98a, with the post-route repair round), drawn by
+scripts/layout_image.py: the
 trig, XY and focus SRAM rows in the north and south, the logic band between
 them, the sample port registers at the west edge, the command port registers
 at the east edge north of the keep-out, and the keep-out at the southeast
@@ -20,19 +20,15 @@ corner. Earlier pictures are in runs/.
 
 ## Status
 
-The block is not signed off. The last whole `signoff run` was made on run
-route-8's routed block without its post-route repair round (SIGNOFF FAIL,
-26 checks passed). Setup (+0.058 ns at ss), hold (+0.020 ns at ff),
-transition, load, the clock checks, DRC, LVS, routing, IR drop,
-equivalence, gate-level simulation, coverage and mutants pass in both modes
-at every corner. Open are 4 antenna nets (the row in signoff/pending) and
-the record check, which compares with route-3's figures in
-runs/signoff.csv until a whole run with `--record` renews them; the slack
-and electrical checks also reported failures, only because route-7's pending
-rows for them still stood, and those rows are gone. The repair round that
-was to repair the antenna nets stopped at its placement check on a diode
-that the detailed-route stage had placed in a tie cell's padding; the stage
-now keeps the padding (commit 3667bb0) and has not yet run again.
+The base revision is signed off: the whole `signoff run
+signoff/dibba_fce.toml` on run route-9's layout (commit dceb98a) gave
+SIGNOFF PASS with 30 checks passed, in both modes at every corner (record
+runs/route-9.rst). Setup is +0.069 ns at ss, hold +0.021 ns at ff, the worst
+transition 1.118 ns against 1.2, and no net breaks the antenna rule; the
+record check compares with runs/signoff.csv, written by that run's first
+sign-off with `--record`. signoff/pending is empty. The release bar
+(`make signoff` on a clean checkout, then `signoff run --release`) has not
+been run, and the ECO revision is not yet signed off (see Open items).
 
 Runs route-1 to route-6 (records in runs/) built the flow to GDS and found
 the causes of the earlier misses: the SRAM rails that broke DRC and LVS,
@@ -63,6 +59,15 @@ apart (see RTL freeze). Run route-8 (record runs/route-8.rst) built that
 RTL: setup on its global routes is -0.020 ns on 1 endpoint against route-7's
 -0.323 ns on 25, and +0.058 ns at sign-off against -0.200 ns.
 
+Route-8's repair round stopped at its placement check on a diode that
+`repair_antennas` had placed between two tie cells, inside their padding:
+the command legalizes its diodes around locked cells without the padding.
+The diode rounds of the detailed-route stage and of the repair round now
+place their new diodes again with it (commit dceb98a). Run route-9 routed
+route-8's block again from the detailed-route stage with that change (112
+antenna nets to 9 to 4), and its repair round, which routed the whole block
+for 2 hold nets and those 4, ended with no antenna net and no marker.
+
 The targets and the measured results are given in the following table. Each
 figure names the commit and the run that produced it.
 
@@ -73,13 +78,13 @@ figure names the commit and the run that produced it.
 | Core-side latency | constant | edge 46 for every packet | doc/plan.rst section 7, bench latency check |
 | Command error after three steps | 1 command LSB | 0.31 command LSB | model/sweep.py |
 | Focus error, formed at θ2 | 1 focus LSB | 0.13 focus LSB | model/sweep.py |
-| Bench runs | all pass | 10 of 10 | signoff bench, fe32707 |
-| Coverage, lines and branches | 90% | 100% of 476 lines, 100% of 304 branches | signoff coverage, run route-8 |
-| Mutants | 85% of all, 70% of control | 90% (27 of 30), 95% (19 of 20); the same 4 survivors as at the freeze | signoff mutants, run route-8 (RTL 826a930) |
+| Bench runs | all pass | 10 of 10 | signoff bench, fe32707; again in run route-9 |
+| Coverage, lines and branches | 90% | 100% of 476 lines, 100% of 304 branches | signoff coverage, run route-9 |
+| Mutants | 85% of all, 70% of control | 90% (27 of 30), 95% (19 of 20); the same 4 survivors as at the freeze | signoff mutants, runs route-8 and route-9 (RTL 826a930) |
 | Control outputs known after reset | no X | pass, RTL and synthesized netlist | scripts/check_four_state.sh |
 | Cells with scan | planned size 107,193 at synthesis (first estimate about 38,000); limit 214,000 | 107,193 after synthesis | run place-2 |
 | Die area | at most 5,681,000 µm² | 3,188.26 x 1,781.60 µm = 5,680,204 µm² | run place-2 |
-| Standard-cell area | 0.45 mm² (plan estimate) | 0.568 mm² after synthesis, 0.811 mm² routed in route-8 (0.828 in route-7, 0.863 in route-3); 45.9% utilization as sign-off counts it in route-4 | runs place-2, route-4, route-7 and route-8 |
+| Standard-cell area | 0.45 mm² (plan estimate) | 0.568 mm² after synthesis, 0.811 mm² routed in route-9 and route-8 (0.828 in route-7, 0.863 in route-3); 45.9% utilization as sign-off counts it in route-4 | runs place-2, route-4, route-7, route-8 and route-9 |
 | Utilization at the floorplan | 45% | 45.0% (47.0% placed) | scripts/check_floorplan.tcl, run place-2 |
 | Die, 1.8:1 | about 3,045 x 1,691 µm | 3,188.26 x 1,781.60 µm | run place-2 |
 | Placed setup WNS, clk_core, slow corner | -0.625 ns or better | -0.074 ns | run place-2 |
@@ -94,24 +99,25 @@ figure names the commit and the run that produced it.
 | Setup, routed, kit's extraction, clk_core, slow | 0 ns or better | -0.269 ns, 17 endpoints, before the post-route repair; +0.026 ns by the repair's estimate | flow/repair.tcl, run route-5 |
 | Hold, routed, kit's extraction, clk_core | 0 ns or better | +0.260 ss, +0.098 tt, +0.033 ff | flow/repair.tcl, run route-5 |
 | Pins over 1.2 ns, routed, kit's extraction | 0 | 50 before the post-route repair, 10 by its estimate | flow/repair.tcl, run route-5 |
-| Setup, every mode and corner, by signoff | 0 ns or better | pass, +0.058 ns at ss in func (smp_valid to u_ingress.inflight[1]), without the post-route repair (route-7: -0.200 ns, 11 endpoints) | signoff slack, run route-8 |
-| Hold, every mode and corner, by signoff | 0 ns or better | pass, +0.020 ns at ff in both modes (route-7: -0.003 ns at ff) | signoff slack, run route-8 |
-| Max transition | 1.2 ns | pass, worst 0.991 ns at ss (route-7: 1 pin over) | signoff electrical, run route-8 |
-| Max capacitance | Liberty limits | pass, worst u_xy_11.u_sram/dout0[17] 25.59 fF against 27.56 (route-7: 2 pins over) | signoff electrical, run route-8 |
-| Clock port skew, clk_core | 0.5 ns | pass at ss, tt and ff, 0.205 ns at ss | signoff clocks, run route-8 |
-| Clock-pin slew at tt | 150 ps | 99.5 ps, worst of 3,687 pins (route-6: 218 ps on 4) | signoff clocks, run route-8 |
-| Nets over the ECO's 0.9 ns, hold endpoints under 20 ps | for the ECO revision | 142 nets at ss, none at tt or ff; no hold endpoint under 20 ps (worst +20.3 ps at ff); on sign-off's parasitics, without the repair stage | scripts/eco_census.tcl, run route-8 |
-| Hold buffers | under 8% of cell area | 0.14% at the final stage | scripts/check_hold_clock.tcl, run route-8 |
-| Macro clock pins against their registers | within 0.5 ns | pass, all 32 pin checks within -0.056 to +0.153 ns (route-6: two over, +0.648 ns) | scripts/check_hold_clock.tcl, run route-8 |
-| Scan chains | 8, none mixing clocks | 6 x 515 and 1 x 516 on clk_core, 81 on clk_link; shift passes on the final netlist | scripts/check_scan_shift.sh, run route-8 |
+| Whole sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | signoff run signoff/dibba_fce.toml, run route-9 (commit dceb98a) |
+| Setup, every mode and corner, by signoff | 0 ns or better | pass, +0.069 ns at ss in func (smp_valid to u_ingress.inflight[1]) (route-8 without the repair round: +0.058; route-7: -0.200 ns, 11 endpoints) | signoff slack, run route-9 |
+| Hold, every mode and corner, by signoff | 0 ns or better | pass, +0.021 ns at ff in func, +0.030 ns in shift (route-8: +0.020; route-7: -0.003 ns at ff) | signoff slack, run route-9 |
+| Max transition | 1.2 ns | pass, worst 1.118 ns at ss, u_focus_0.u_sram/addr0[5] (route-8: 0.991; route-7: 1 pin over) | signoff electrical, run route-9 |
+| Max capacitance | Liberty limits | pass, worst u_xy_11.u_sram/dout0[17] 26.75 fF against 27.56 (route-7: 2 pins over) | signoff electrical, run route-9 |
+| Clock port skew, clk_core | 0.5 ns | pass at ss, tt and ff, 0.213 ns at ss | signoff clocks, run route-9 |
+| Clock-pin slew at tt | 150 ps | 100.5 ps, worst of 3,687 pins (route-6: 218 ps on 4) | signoff clocks, run route-9 |
+| Nets over the ECO's 0.9 ns, hold endpoints under 20 ps | for the ECO revision | 132 nets (526 pins) at ss, none at tt or ff; no hold endpoint under 20 ps (worst +21.4 ps at ff); on sign-off's parasitics | scripts/eco_census.tcl, run route-9 |
+| Hold buffers | under 8% of cell area | 0.14% (112 buffers) at the final stage | scripts/check_hold_clock.tcl, run route-9 |
+| Macro clock pins against their registers | within 0.5 ns | pass, all 32 pin checks within -0.056 to +0.153 ns (route-6: two over, +0.648 ns) | scripts/check_hold_clock.tcl, run route-9 |
+| Scan chains | 8, none mixing clocks | 6 x 515 and 1 x 516 on clk_core, 81 on clk_link; shift passes on the final netlist | scripts/check_scan_shift.sh, run route-9 |
 | Global-route overflow | 0 | 6 cells, 0 after repair | run route-8 |
-| Detailed-route markers | 0 | 0 | router and signoff routing, run route-8 |
-| Static IR drop, fed at the met5 strap ends | 3% per rail | 0.36% (6.5 mV), worst rail | signoff ir, run route-8 |
-| Antenna rule | 0 nets | 4 nets after the detailed-route stage's diode rounds, without the post-route round (route-7: 5, route-6: 108) | signoff antenna, run route-8 |
-| LVS | clean | clean | signoff lvs, run route-8 |
-| DRC by the kit's deck | clean | clean (density not checked) | signoff drc, run route-8 |
-| Gate-level simulation, synthesized and final netlists | all runs pass | pass | signoff gatesim, run route-8 |
-| Equivalence, final netlist against synthesis and RTL | proved | pass (4 of 12,493 compare points by 20,000 random cycles) | signoff equiv and rtl, run route-8 |
+| Detailed-route markers | 0 | 0 | router and signoff routing, run route-9 |
+| Static IR drop, fed at the met5 strap ends | 3% per rail | 0.36% (6.5 mV), worst rail | signoff ir, run route-9 |
+| Antenna rule | 0 nets | 0 nets after the repair round's three diode rounds (route-8 without the round: 4; route-6: 108) | signoff antenna, run route-9 |
+| LVS | clean | clean | signoff lvs, run route-9 |
+| DRC by the kit's deck | clean | clean (density not checked) | signoff drc, run route-9 |
+| Gate-level simulation, synthesized and final netlists | all runs pass | pass | signoff gatesim, run route-9 |
+| Equivalence, final netlist against synthesis and RTL | proved | pass (4 of 12,493 compare points by 20,000 random cycles) | signoff equiv and rtl, run route-9 |
 
 The cell count is 2.8 times the plan's estimate, while the area is 26% above
 it. The synthesis script maps for delay into many small cells (52,000 of them
@@ -142,21 +148,13 @@ Changes since the freeze:
 
 ## Open items
 
-- Run route-8's whole `signoff run` (without the repair round) leaves 4
-  antenna nets (row in signoff/pending) and the record check open. The
-  repair round that was to repair them stopped at its placement check (a
-  diode of the detailed-route stage in a tie cell's padding); the stage now
-  keeps the padding (commit 3667bb0), and the detailed-route stage, the
-  round, the final stage and a whole sign-off with `--record` are still to
-  run on it. The block is signed off only by such a run with SIGNOFF PASS.
 - The post-route repair round routes the whole block again whenever it
   changes a cell (runs route-5 and route-6, seven attempts, none finished):
   kept wires bring DRT-1231 on unchanged cells' pins, for a cause not yet
-  found. The same holds for the ECO revision's round. Route-7's detailed
-  route of the whole block took about 48 minutes at density 0.5, so such a
-  round now costs about an hour rather than the five of route-6. A round
-  that changes nothing keeps the routes (commit 9a994dc); that path has not
-  yet run.
+  found. The same holds for the ECO revision's round. In run route-9 such a
+  round (2 hold nets and 4 antenna nets) took 81 minutes, 39 of them for the
+  first route. A round that changes nothing keeps the routes (commit
+  9a994dc); that path has not yet run.
 - Clock arrival differs by about 0.4 ns between launch and capture on the
   worst array and bicubic paths (route-4: 4.305 against 3.889 ns). Not a
   sign-off limit, but it costs setup.

@@ -12,10 +12,11 @@ macros. It takes target points on a 96-bit sample stream clocked by
 clocked by ``clk_link``. The ports and their behaviour are specified in the
 Dibba-FCE interface, and the design in the Dibba-FCE specification.
 
-The figures in these notes come from run route-3, its final database and its
-sign-off, unless another run is named. That run is not signed off, and its
-open misses are listed under Open items in the README. Coordinates are in µm
-from the lower-left corner of the die, with north at the top.
+The figures in these notes come from run route-9, its final database and its
+sign-off, unless another run is named. The base revision is signed off on that
+run (SIGNOFF PASS). The figures of the ECO revision are not yet included.
+Coordinates are in µm from the lower-left corner of the die, with north at the
+top.
 
 1.1 Outline
 -----------
@@ -37,7 +38,7 @@ The outline is given in the following table.
    * - Macros
      - 8 SRAMs, 1.713 mm²
    * - Standard cells
-     - 139,263 cells, 0.863 mm²
+     - 128,923 cells, 0.803 mm²
    * - Signal and clock routing
      - met1 to met4
    * - met5
@@ -56,7 +57,7 @@ lies on the south edge or on the east edge beside the keep-out.
 
 The rows beside the keep-out end 2.76 µm short of its west side, and so does
 the row along its north side, which keeps cells out of spacing range of the
-obstruction. Run route-3 was built before this change.
+obstruction. Run route-9 was built with these rows.
 
 1.3 Macros
 ----------
@@ -139,7 +140,7 @@ bits alternate with those of another bus, steps by 9.20 µm. The abstract view
 (section 6) gives every pin exactly.
 
 The pins are listed in the following table, generated from the final database
-of run route-3. The ECO revision keeps every pin in place (section 7).
+of run route-9. The ECO revision keeps every pin in place (section 7).
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +357,7 @@ The static IR drop may be at most 3% on each rail, for the chip and the block
 together, with each SRAM taken at 5 mW (the specification, section 14.6).
 Because the drop inside the block adds to the drop of the chip's grid up to
 the feed points, the block's share is stated here. The sign-off IR check on run
-route-3 took the workload's power at the typical corner (1.80 V), 92.02 mW,
+route-9 took the workload's power at the typical corner (1.80 V), 97.88 mW,
 with ideal supplies at the feed points. The worst drop lay at ``u_xy_01`` on
 both rails. The shares are given in the following table.
 
@@ -371,17 +372,17 @@ both rails. The shares are given in the following table.
      - Left for the chip's grid
    * - VDD
      - 3%
-     - 0.36% (6.39 mV)
+     - 0.36% (6.54 mV)
      - 12%
      - 2.64%
    * - VSS
      - 3%
-     - 0.34% (6.15 mV)
-     - 11%
-     - 2.66%
+     - 0.35% (6.29 mV)
+     - 12%
+     - 2.65%
 
 The chip's grid, from its supply to the ends of the block's straps, must
-therefore drop no more than 2.64% on VDD and 2.66% on VSS while the block
+therefore drop no more than 2.64% on VDD and 2.65% on VSS while the block
 draws this power. Both the power and the drop rest on the SRAMs' typical model
 (section 8).
 
@@ -396,7 +397,7 @@ crossing between them lies inside the block, so the chip needs no phase or
 frequency relation between them. In ``shift`` both clock pins carry the
 25 MHz shift clock. The clocks are given in the following table, where the
 mean arrival is the mean clock latency from the clock pin to the block's
-registers in the sign-off of run route-3, at the slow, typical and fast
+registers in the sign-off of run route-9, at the slow, typical and fast
 corners.
 
 .. list-table::
@@ -414,13 +415,13 @@ corners.
      - 40 ns (25 MHz)
      - 375 ps, 600 ps in ``shift``
      - 40 ps, 60 ps
-     - 4.687, 2.589, 1.683 ns
+     - 4.193, 2.357, 1.558 ns
    * - ``clk_link``
      - 20 ns (50 MHz)
      - 40 ns (25 MHz)
      - 600 ps
      - 40 ps, 60 ps
-     - 1.199, 0.668, 0.447 ns
+     - 1.362, 0.771, 0.522 ns
 
 The clock trees are built inside the block. The SRAM clock pins sit on the
 ``clk_core`` tree, balanced with the registers next to them (the
@@ -483,7 +484,7 @@ do not apply.
 
 The block has eight full-scan chains, one per ``scan_in`` and ``scan_out``
 pair. No chain mixes clocks, so none needs a lockup latch. A shift simulation
-through every chain passed on the final netlist of run route-3, with 96 bits
+through every chain passed on the final netlist of run route-9, with 96 bits
 through each. The chains of that run are given in the following table.
 
 .. list-table::
@@ -499,7 +500,7 @@ through each. The chains of that run are given in the following table.
      - ``clk_core``
      - ``scan_in[0]`` to ``scan_in[6]``
      - ``scan_out[0]`` to ``scan_out[6]``
-     - 514 or 515 each (3,601)
+     - 515 or 516 each (3,606)
    * - 7
      - ``clk_link``
      - ``scan_in[7]``
@@ -529,7 +530,8 @@ chain's clock (6.25 ns for chains 0 to 6, 10 ns for chain 7).
 revision into ``build/handoff/eco``. It reads the revision's final database,
 its GDS and one SPEF per corner, and writes nothing if any of them is missing.
 Each view is written in an openroad session of its own, with its log in
-``logs``. The files are listed in the following table.
+``logs``. For run route-9 the base revision's views were written in this way.
+The files are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -651,10 +653,12 @@ to the serializer. With the minimum delays at 0 ns, an input must not change
 before the mean arrival of its clock, and an output changes no earlier than
 the mean arrival. The outputs leave from registers.
 
-Run route-3 does not yet meet every budget. Hold from ``smp_data`` missed by
-up to 46 ps at the fast corner, and the ``clk_core`` port registers arrived up
-to 0.72 ns after the mean at the slow corner against 0.5 ns, both listed in the
-README as open.
+Run route-9 meets every budget at sign-off. The sample stream's input budget
+sets the block's worst slack for setup and for hold. Setup from ``smp_valid``
+has 0.069 ns of slack at the slow corner, and hold from ``smp_data`` 0.021 ns
+at the fast corner. The ``clk_core`` port registers arrive within 0.213 ns of
+the mean at the slow corner against a limit of 0.5 ns, and the ``clk_link``
+port registers within 0.117 ns against 0.6 ns.
 
 6.3 Use of the views
 --------------------
@@ -704,10 +708,13 @@ macros, pins, supply pins, clocks, resets and scan chains of sections 1 to 5
 therefore hold for both revisions. The ECO changes cells and wires inside the
 block, so every view of section 6 is delivered again for it.
 
-On route-3's final database, 55 nets exceeded the ECO's 0.9 ns transition at
-the slow corner and 7 hold endpoints had less than 20 ps of slack at the fast
-corner, which is the work left to the ECO. The ECO revision has not been built
-from run route-3.
+On route-9's final database, with the sign-off's parasitics, 132 nets
+(526 pins) exceed the ECO's 0.9 ns transition at the slow corner in each mode,
+and none at the typical or fast corner. The worst pin reaches 1.148 ns, and 84
+of the nets lie in the central band between x = 500 and 1,500 µm. No hold
+endpoint has less than 20 ps of slack at any corner (the worst has 21.4 ps at
+the fast corner). The transition nets are the work left to the ECO, and the
+ECO revision has not yet been built from run route-9.
 
 8. Estimates
 ============
@@ -727,20 +734,21 @@ estimates, as listed in the following table.
      - Why it rests on the SRAM model
    * - Setup and hold at the slow and fast corners on every path to or from
        an SRAM
-     - For example −0.022 ns of hold slack at a ``u_trig_y`` port 1 address
-       pin, fast corner, flow's extraction, run route-3
+     - For example 4.079 ns of setup slack from ``u_trig_y`` port 1 read
+       data (``dout1[2]``) to its register, fast corner, run route-9
      - The SRAM's setup, hold and clock-to-output are typical values
    * - SRAM read path slack
      - About 4.9 ns (the specification, section 14.1)
      - Clock-to-output of the typical view with the 10% derate
    * - Power at the typical corner on the workload
-     - 92.02 mW, of which 67.35 mW in the SRAMs, run route-3
+     - 97.88 mW, of which 67.35 mW in the SRAMs, run route-9
      - SRAM power is the typical view's, with 5 mW added to each macro
    * - Static IR drop
-     - 0.36% on VDD, 0.34% on VSS, run route-3
+     - 0.36% on VDD, 0.35% on VSS, run route-9
      - Computed from that power
 
-The worst setup and hold paths of run route-3 pass through no SRAM, and no
-timing path runs from an input pin to an SRAM or from an SRAM to an output
-pin. The port arcs of the Liberty views therefore do not rest on the SRAM
-model, while the block's internal timing behind them does.
+In run route-9 the worst setup path (slow corner) and the worst hold path
+(fast corner) pass through no SRAM, and no timing path runs from an input pin
+to an SRAM or from an SRAM to an output pin. The port arcs of the Liberty
+views therefore do not rest on the SRAM model, while the block's internal
+timing behind them does.

@@ -123,22 +123,32 @@ puts [format "report: eco frozen %d clock nets, %d clock cells, %d registers, %d
 set step_start [clock seconds]
 round_begin eco
 
-# Slew keeps 10% in reserve, 0.81 ns of the 0.9 ns limit, for the rerouted
-# nets that the repair prices by global routing. The base's repair already
-# held 0.84 ns, so a larger margin would spend the ECO's cells on nets that
-# sign-off passes.
+# Hold repair covers all three corners at once with the revision's
+# uncertainty, on the base's extracted wires
+set hold_margin 0.01
+
+repair_timing -hold -hold_margin $hold_margin
+
+# Slew and setup are repaired on the placement estimate of every wire. On
+# the extracted wires alone the resizer prices each net that it changes with
+# no wire at all (EST-0027), and in run eco-1 it drove long wires
+# with clkbuf_1 buffers: 114 pins over 0.9 ns after routing, up to 3.0 ns,
+# and setup at -0.460 ns. The resizer refuses extracted and estimated wires
+# together (EST-0104), so the estimate replaces the extraction here. It
+# read setup 0.15 ns worse than the extraction on route-9's base, which errs
+# on the safe side.
+estimate_parasitics -placement
+corner_report eco_placed
+
+# Slew keeps 10% in reserve, 0.81 ns of the 0.9 ns limit
 set eco_slew_margin 10
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
 
-# Hold repair covers all three corners at once with the revision's
-# uncertainty. Setup is repaired only when it is below zero after that, by
-# sizing ahead of buffering, and without pin swaps, clones or removed
-# buffers, which the frozen logic forbids.
-set hold_margin  0.01
+# Setup is repaired only when it is below zero, by sizing ahead of
+# buffering, and without pin swaps, clones or removed buffers, which the
+# frozen logic forbids
 set setup_margin 0.03
-
-repair_timing -hold -hold_margin $hold_margin
 
 if {[worst_slack -max] < 0.0} {
     repair_timing -setup -setup_margin $setup_margin -sequence sizeup,buffer \

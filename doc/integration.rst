@@ -14,7 +14,7 @@ Dibba-FCE interface, and the design in the Dibba-FCE specification.
 
 The figures in these notes come from run route-9, its final database and its
 sign-off, unless another run is named. The base revision is signed off on that
-run (SIGNOFF PASS). The figures of the ECO revision are not yet included.
+run (SIGNOFF PASS). The ECO revision is not yet signed off (section 7).
 Coordinates are in µm from the lower-left corner of the die, with north at the
 top.
 
@@ -713,8 +713,15 @@ On route-9's final database, with the sign-off's parasitics, 132 nets
 and none at the typical or fast corner. The worst pin reaches 1.148 ns, and 84
 of the nets lie in the central band between x = 500 and 1,500 µm. No hold
 endpoint has less than 20 ps of slack at any corner (the worst has 21.4 ps at
-the fast corner). The transition nets are the work left to the ECO, and the
-ECO revision has not yet been built from run route-9.
+the fast corner). The transition nets are the work left to the ECO.
+
+Run eco-1 built the ECO revision on route-9's database and is not signed
+off. It added 147 cells (and 111 antenna diodes) and moved 106, held the
+frozen design unchanged and met hold with 60 ps at every corner (+0.015 ns
+at the fast corner). It failed setup (-0.460 ns at the slow corner) and the
+0.9 ns transition limit (114 pins at the slow corner), because its repair
+buffers were sized without their wires. The ECO revision's views exist from
+that run only as a trial, and its figures are not given in these notes.
 
 8. Estimates
 ============

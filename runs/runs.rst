@@ -329,3 +329,13 @@ for hold, on clk_core. A dash marks a figure that the stage does not produce.
      - 0
      - 0.811 (cells, sign-off)
      - route-9.rst
+   * - eco-1
+     - dceb98a
+     - ECO revision on route-9's base, routed and signed off: FAIL on setup and transition (undersized buffers of the repair); 147 cells added, 106 moved
+     - -0.460
+     - -13.251
+     - +0.015 (60 ps)
+     - 0
+     - 0
+     - 0.813 (cells, sign-off)
+     - eco-1.rst

@@ -17,3 +17,21 @@ dibba_fce,setup_slack_ns,0.06917
 dibba_fce,synth_cells,107052
 dibba_fce,timed_endpoints,19508
 dibba_fce,wire_length_um,4.26723e+06
+dibba_fce_eco,bench_interval_cycles,40
+dibba_fce_eco,bench_latency_cycles,51.95
+dibba_fce_eco,bench_latency_min_cycles,51.95
+dibba_fce_eco,bench_workload_end_ns,1.40404e+06
+dibba_fce_eco,bench_workload_start_ns,1.28389e+06
+dibba_fce_eco,cell_area_um2,813085
+dibba_fce_eco,core_area_um2,5.57521e+06
+dibba_fce_eco,die_area_um2,5.6802e+06
+dibba_fce_eco,excepted_endpoints,686
+dibba_fce_eco,exceptions,18
+dibba_fce_eco,hold_slack_ns,0.014955
+dibba_fce_eco,max_delays_ns,18.75
+dibba_fce_eco,period_ns,12.5
+dibba_fce_eco,power_mw,97.8885
+dibba_fce_eco,setup_slack_ns,-0.460252
+dibba_fce_eco,synth_cells,107052
+dibba_fce_eco,timed_endpoints,19508
+dibba_fce_eco,wire_length_um,4.26762e+06

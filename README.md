@@ -28,7 +28,10 @@ transition 1.118 ns against 1.2, and no net breaks the antenna rule; the
 record check compares with runs/signoff.csv, written by that run's first
 sign-off with `--record`. signoff/pending is empty. The release bar
 (`make signoff` on a clean checkout, then `signoff run --release`) has not
-been run, and the ECO revision is not yet signed off (see Open items).
+been run. The ECO revision is not signed off: run eco-1 (runs/eco-1.rst)
+holds with 60 ps and keeps within its cell goals, but fails setup and the
+0.9 ns transition limit, and the stage has since been changed (see Open
+items).
 
 Runs route-1 to route-6 (records in runs/) built the flow to GDS and found
 the causes of the earlier misses: the SRAM rails that broke DRC and LVS,
@@ -118,6 +121,15 @@ figure names the commit and the run that produced it.
 | DRC by the kit's deck | clean | clean (density not checked) | signoff drc, run route-9 |
 | Gate-level simulation, synthesized and final netlists | all runs pass | pass | signoff gatesim, run route-9 |
 | Equivalence, final netlist against synthesis and RTL | proved | pass (4 of 12,493 compare points by 20,000 random cycles) | signoff equiv and rtl, run route-9 |
+| Whole sign-off, ECO revision | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; slack and electrical fail (pending rows) | signoff run signoff/dibba_fce_eco.toml, run eco-1 (commit dceb98a) |
+| ECO cells added | at most 1,200 | 147 by sign-off (the stage counts 258 with its 111 diodes) | signoff goals, run eco-1 |
+| ECO cells moved | at most 400 | 106 | signoff goals, run eco-1 |
+| ECO frozen design | ports, pins, pin order, outline, clock tree and logic unchanged | pass, 0 changes | signoff frozen, run eco-1 |
+| ECO setup, every mode and corner | 0 ns or better | -0.460 ns at ss in func, 73 endpoints (through undersized repair buffers) | signoff slack, run eco-1 |
+| ECO hold with 60 ps, every mode and corner | 0 ns or better | pass, +0.015 ns at ff | signoff slack, run eco-1 |
+| ECO max transition | 0.9 ns | 114 pins over at ss, 30 at tt, 9 at ff; worst 3.04 ns | signoff electrical, run eco-1 |
+| ECO sample interval and port latency | 40 cycles, at most 56 | 40 cycles, 52.52 | signoff goals, run eco-1 |
+| ECO own checks | pass | scan shift, hold buffers (0.14%), macro clock pins and four-state pass | scripts/check_scan_shift.sh, check_hold_clock.tcl, check_four_state.sh, run eco-1 |
 
 The cell count is 2.8 times the plan's estimate, while the area is 26% above
 it. The synthesis script maps for delay into many small cells (52,000 of them
@@ -160,28 +172,17 @@ Changes since the freeze:
   sign-off limit, but it costs setup.
 - flow/cts.tcl creates the inner-net and far-sink leaf buffers with two
   copies of the same seven lines.
-- The ECO stage's estimate on route-8's final database (runs/route-8.rst):
-  the base already holds with 60 ps of hold uncertainty (+0.001 ns at ff);
-  the 0.9 ns limit takes 142 buffers and 261 resized cells and still leaves
-  32 pins over it by the estimate, so the stage's slew margin needs another
-  look. The stage stopped at the tie-padding placement check, before its
-  route.
-- The ECO revision: its configuration, constraints by revision, census,
-  hand-off views and stage (flow/eco.tcl, `make eco`) are in place; the
-  stage runs on the base database that passes, which does not exist yet. A
-  trial on route-3's final database froze 585 clock nets, 571 clock cells,
-  3,682 registers and 8 macros, and took hold from -0.062 ns (9 endpoints at
-  ff, 60 ps uncertainty) to +0.015 ns and the nets over 0.9 ns from 240 pins
-  to 53 by its estimate. After three antenna rounds (1,942 diodes for the
-  base's own 668 antenna nets, which alone break the 1,200-cell goal on that
-  base) it left 4 antenna nets and 8 router markers, and then stopped in the
-  fill step with DPL-0033 (placement check failed, near the SRAMs of
-  `u_focus_1` and `u_xy_01`). The cause: the three cells named are tie cells
-  with one site of padding each side, two of them two sites apart, and fill
-  placed in their padding failed the padding check (DPL-0011). The round now
-  clears the tie cells' padding before fill; that change has not yet run in
-  an ECO stage. The trial wrote no ECO database, and `make signoff` has not
-  been run.
+- The ECO revision is not signed off. Run eco-1 (runs/eco-1.rst) built it
+  on route-9's base: 258 cells added (111 of them diodes), 253 resized and
+  106 moved, within the goals of 1,200 and 400, with no antenna net, no
+  router marker and hold passing with 60 ps at every corner. Its sign-off
+  failed on setup (-0.460 ns at ss, 73 endpoints) and transition (114 pins
+  over 0.9 ns at ss, worst 3.04 ns at `u_trig_x.u_sram/din0[15]`), both
+  from buffers that the resizer sized with no wire on the nets it changed
+  (rows in signoff/pending). The stage now repairs slew and setup on the
+  placement estimate (commit be4f292); by its estimate that leaves no pin
+  over 0.81 ns and setup at +0.020 ns, but it has not been routed or signed
+  off. The hand-off views of the ECO revision were written from eco-1.
 - Release 1.0 is not made.
 - Four mutants of the first draw survive, and the tool's proof did not
   decide them within its time. Each was run beside the unmutated design

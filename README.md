@@ -26,7 +26,8 @@ SIGNOFF PASS with 30 checks passed, in both modes at every corner (record
 runs/route-9.rst). Setup is +0.069 ns at ss, hold +0.021 ns at ff, the worst
 transition 1.118 ns against 1.2, and no net breaks the antenna rule; the
 record check compares with runs/signoff.csv, written by that run's first
-sign-off with `--record`. signoff/pending is empty. The release bar
+sign-off with `--record`. signoff/pending holds no row of the base
+revision. The release bar
 (`make signoff` on a clean checkout, then `signoff run --release`) has not
 been run. The ECO revision is not signed off: run eco-1 (runs/eco-1.rst)
 holds with 60 ps and keeps within its cell goals, but fails setup and the
@@ -173,8 +174,9 @@ Changes since the freeze:
 - flow/cts.tcl creates the inner-net and far-sink leaf buffers with two
   copies of the same seven lines.
 - The ECO revision is not signed off. Run eco-1 (runs/eco-1.rst) built it
-  on route-9's base: 258 cells added (111 of them diodes), 253 resized and
-  106 moved, within the goals of 1,200 and 400, with no antenna net, no
+  on route-9's base: 147 cells added by sign-off's count (the stage counts
+  258 with its 111 diodes), 253 resized and 106 moved, within the goals of
+  1,200 and 400, with no antenna net, no
   router marker and hold passing with 60 ps at every corner. Its sign-off
   failed on setup (-0.460 ns at ss, 73 endpoints) and transition (114 pins
   over 0.9 ns at ss, worst 3.04 ns at `u_trig_x.u_sram/din0[15]`), both
@@ -183,6 +185,10 @@ Changes since the freeze:
   placement estimate (commit be4f292); by its estimate that leaves no pin
   over 0.81 ns and setup at +0.020 ns, but it has not been routed or signed
   off. The hand-off views of the ECO revision were written from eco-1.
+- `make signoff` has not been run on a clean checkout. It routes the whole
+  block three times (the detailed-route stage, the repair round and the ECO
+  round, 62, 81 and 95 minutes in runs route-9 and eco-1), so with the other
+  stages and both sign-offs it takes about seven hours at 8 threads.
 - Release 1.0 is not made.
 - Four mutants of the first draw survive, and the tool's proof did not
   decide them within its time. Each was run beside the unmutated design

@@ -1639,9 +1639,10 @@ The arrangement is sketched below, with north at the top.
 
 The macros stand in two rows, ``u_trig_x``, ``u_xy_00``, ``u_xy_01`` and
 ``u_focus_0`` along the north edge and ``u_trig_y``, ``u_xy_10``, ``u_xy_11``
-and ``u_focus_1`` along the south edge, west to east. Each row starts 60 µm
-from the west edge, has 60 µm channels between macros and ends at 2,362 µm,
-74 µm short of the keep-out. A 40 µm channel between each row and its edge
+and ``u_focus_1`` along the south edge, west to east. At the outline of
+section 12.1 each row starts 60 µm from the west edge, has 60 µm channels
+between macros and ends at 2,362 µm, 74 µm short of the keep-out. A 40 µm
+channel between each row and its edge
 holds the port 1 pins, the ties and read registers. The two rows are mirrored
 about the east-west axis against each other, so that port 0 of every macro
 faces the central band, which is about 780 µm tall. The top edge of each
@@ -1658,6 +1659,26 @@ to their banks, with the weights fanned out east-west. The east column north of
 the keep-out holds the output stage, the command FIFO and the link domain. The
 macro channels get soft blockages, so that the placer leaves them to hold
 buffers and routing, since the ECO adds its cells there.
+
+The rows beside the keep-out, and the row along its north side, end one row
+height short of it, rounded up to a whole site (2.76 µm), so that no cell puts
+its met1 within spacing of the routing obstruction. The placement of run
+route-9, at the outline of section 13, is given in the following table, in µm
+from the lower-left corner of the die. Its macro places and pins are listed in
+the integration notes, sections 1.3 and 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Run route-9
+   * - Macro rows, west to east
+     - x = 70.38 to 2,373.60, ending 170.66 µm short of the keep-out
+   * - Central band
+     - 836.66 µm tall between the trig macros, 876.40 µm between the others
+   * - Keep-out, across the core margin to the east and south die edges
+     - 644.00 × 598.40
 
 12.3 Pins and layers
 --------------------
@@ -1687,8 +1708,8 @@ the south edge, nor on the east edge beside the keep-out.
      - 22
      - met2
 
-Signals and clocks are routed on met1 to met4. met5 carries only the supply
-straps.
+Signals are routed on met1 to met4, and clock nets are routed globally on
+met3 and met4. met5 carries only the supply straps.
 
 12.4 Power grid
 ---------------
@@ -1750,8 +1771,39 @@ wire. From there the ``clk_core`` tree has the following levels.
 The nets of the tree longer than 300 µm get twice the spacing on met3 and
 met4 at global routing. They carry no rule while the tree is built and
 repaired, since the rules stopped later repair (GRT-0183, ODB-0445). The
-insertion delay and skew by region of each routed run are kept in its run
-record.
+post-route repair round takes the rule off again, because it stopped the
+round's antenna repair in run route-5 (GRT-0183). Unless the round leaves
+every net as it was, it routes those nets again without the rule. In run
+route-9 the round changed 2 nets for hold and found 4 nets over the antenna
+rule, so the signed-off trunk has default width and spacing.
+
+The clock trees of run route-9 are those built in run route-8. Their figures
+at the sign-off of run route-9 are given in the following table. The mean
+arrival is the mean clock latency from the clock pin to the registers. The
+record of run route-9 gives no insertion delay or skew by region.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Figure
+     - Run route-9
+     - Limit
+   * - ``clk_core`` mean arrival, ss, tt, ff
+     - 4.193, 2.357, 1.558 ns
+     - None
+   * - ``clk_link`` mean arrival, ss, tt, ff
+     - 1.362, 0.771, 0.522 ns
+     - None
+   * - Port registers from the mean, ss, ``clk_core`` and ``clk_link``
+     - 0.213, 0.117 ns
+     - 0.5, 0.6 ns
+   * - SRAM clock pins against their registers, 32 checks
+     - −0.056 to +0.153 ns
+     - 0.5 ns
+   * - Clock pin transition, tt, worst of 3,687 pins
+     - 100.5 ps
+     - 150 ps
 
 13. Outline from the first synthesis
 ====================================
@@ -1780,7 +1832,8 @@ given in the following table.
      - 3,168.02 × 1,759.84 µm, 5.575 mm²
    * - Keep-out
      - 633.88 × 587.52 µm, 0.372 mm²
-   * - Die, with a 10 µm margin on every side
+   * - Die, with a margin of 10.12 µm east and west and 10.88 µm north and
+       south, about 10 µm snapped to the sites and rows
      - 3,188.26 × 1,781.60 µm
    * - Utilization by this plan's definition, at the floorplan
      - 45.0%
@@ -1795,6 +1848,32 @@ at ``LANES`` = 12 therefore replaces that estimate as the planned size. The
 sign-off limits allow twice the planned size, 214,000 cells, and hold the die
 to the outline above, at most 5,681,000 µm².
 
+The signed-off layout of run route-9 (RTL of commit 826a930) keeps this
+outline. Its sizes are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Run route-9
+     - Limit
+   * - Die area, as sign-off measures it
+     - 5,680,204 µm²
+     - 5,681,000 µm²
+   * - Cells after synthesis, as sign-off counts them
+     - 107,052
+     - 214,000
+   * - Cells at the final stage, without taps, fill and antenna diodes
+     - 128,923, 802,959 µm²
+     - None
+   * - Cell area, as sign-off measures it
+     - 811,002 µm²
+     - None
+
+The record of run route-9 gives no utilization by the definition of
+section 12.1, since its cell area leaves out the taps.
+
 14. Budgets
 ===========
 
@@ -1805,10 +1884,16 @@ The SRAM read is a half-cycle path, since read data changes after the falling
 edge. Of the 6.25 ns half period, 0.375 ns goes to uncertainty and about
 0.55 ns from the falling edge to ``dout`` (typical view with a 10% derate).
 The capture setup and one short wire fit in the rest, with about 4.9 ns of
-slack. Each ``dout`` bit may drive at most 27.6 fF. 100 µm of met3 at maximum
+slack. Each ``dout`` bit may drive at most 27.56 fF. 100 µm of met3 at maximum
 RC with one flop input already takes 25.5 fF, so every used ``dout`` pin is
 registered within 50 µm of the pin, with no logic between. The SRAM views are
 typical only, so every SRAM figure is an estimate.
+
+In run route-9 the worst setup path at the slow corner and the worst hold path
+at the fast corner pass through no SRAM. The most heavily loaded read data
+pin, ``u_xy_11.u_sram/dout0[17]``, drives 26.75 fF at the slow corner. Its
+margin to the limit is an estimate, since the limit comes from the typical
+view.
 
 14.2 Ports and crossings
 ------------------------
@@ -1861,6 +1946,9 @@ each other and every FIFO word has settled before its pointer arrives. The
 reset pins are bounded to 6.25 ns, half a core period, so that an assertion
 reaches every cleared register in the same cycle.
 
+Run route-9 meets every port budget at sign-off. Its worst setup path and its
+worst hold path both start at the sample stream (sections 14.4 and 14.5).
+
 14.3 Transition
 ---------------
 
@@ -1888,6 +1976,12 @@ cell meets. Only those pins are listed as macro pins and held to the
 constraints' transition limit instead. The other macro inputs keep the view's
 0.5 ns limit, which the flow must meet.
 
+At the sign-off of run route-9 no pin exceeds its limit. The worst transition
+at the slow corner is 1.118 ns, on ``u_focus_0.u_sram/addr0[5]``, against the
+base limit of 1.2 ns. It rose from 0.991 ns in run route-8 when the repair
+round of run route-9 routed the whole block again. The nets that exceed the
+ECO limit are counted in section 14.5.
+
 14.4 Logic depth
 ----------------
 
@@ -1899,6 +1993,11 @@ overhead, which is too little to close with margin. Each such multiply is
 therefore two stages. Placed WNS at the slow corner must be within 0.6 ns of zero before
 routing starts.
 
+At the sign-off of run route-9 the worst setup slack at the slow corner is
++0.069 ns, from ``smp_valid`` to ``u_ingress.inflight[1]`` in ``func``, and no
+endpoint fails in either mode at any corner. The worst path is therefore a
+port path, not a multiply.
+
 14.5 Hold and the ECO revision
 ------------------------------
 
@@ -1906,10 +2005,45 @@ Hold is timed with 40 ps of uncertainty at the base and 60 ps at the ECO, at
 the slow corner and the fast corner. Hold buffers stay under 8% of the cell
 area. The ECO runs as a script on the routed base database. The clock tree,
 macros, flops and scan chains stay fixed, and at most 1,200 cells are added and
-400 moved. The base flow therefore leaves free area in the macro channels
-through the soft blockages, and repairs transition with margin below the base
-limit, so that the ECO's 20 ps of extra hold uncertainty and 0.9 ns transition
-limit can be met within those counts.
+400 moved. The base flow therefore leaves free area in the macro channels,
+kept by soft blockages, for the ECO's 20 ps of extra hold uncertainty and
+0.9 ns transition limit.
+
+Transition is repaired with a 20% margin, to 0.96 ns, at placement and on the
+global routes. After detailed routing the repair round repairs transition to
+a 30% margin, 0.84 ns, below the ECO limit, but only when a pin exceeds a
+limit on the extracted wires, since any change sends the block through a
+whole-block route. Hold is repaired with a 50 ps margin at the
+clock-tree stage and on the global routes, and with 30 ps after detailed
+routing. In run route-9 no pin exceeded a limit after routing, so the round
+repaired no transition, and the worst pin ended above 0.96 ns (section 14.3).
+
+The hold and ECO figures of run route-9 are given in the following table. The
+last two rows measure the base layout against the ECO limits on the sign-off's
+parasitics, and show the transition work left to the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 34 22
+
+   * - Figure
+     - Run route-9
+     - Target
+   * - Hold buffers at the final stage
+     - 112 cells, 1,121 µm², 0.14% of cell area
+     - Under 8% of cell area
+   * - Worst hold slack, ``func``, ff
+     - +0.021 ns, ``smp_data[2]`` to ``u_ingress.pkt_x[2]``
+     - 0 ns or more
+   * - Worst hold slack, ``shift``, ff
+     - +0.030 ns, ``scan_in[2]`` to ``u_trig_x.addr1_q[1]``
+     - 0 ns or more
+   * - Hold endpoints under 20 ps of slack, every corner
+     - None, the worst +21.4 ps at ff
+     - 20 ps more at the ECO
+   * - Nets over 0.9 ns, in each mode
+     - 132 (526 pins) at ss, none at tt or ff
+     - 0.9 ns at the ECO
 
 14.6 IR drop
 ------------
@@ -1917,6 +2051,13 @@ limit can be met within those counts.
 The static IR drop is at most 3% per rail, 48 mV at 1.60 V, with each macro
 taken at 5 mW (40 mW for all eight). The analysis feeds the met5 straps only at
 their west and east ends (section 12.4).
+
+The sign-off of run route-9 took the workload's power at the typical corner,
+97.88 mW, of which 67.35 mW is in the SRAMs. The worst static drop is 0.36%
+(6.54 mV) on VDD and 0.35% (6.29 mV) on VSS, both at ``u_xy_01``. The SRAM
+power is that of the typical view with 5 mW added to each macro, so the power
+and both drops are estimates. The block uses 12% of the 3% limit, and the
+share left to the chip's grid is given in the integration notes, section 3.3.
 
 15. Accuracy
 ============

@@ -124,10 +124,79 @@ set step_start [clock seconds]
 round_begin eco
 
 # Hold repair covers all three corners at once with the revision's
-# uncertainty, on the base's extracted wires
-set hold_margin 0.01
+# uncertainty, on the base's extracted wires. The route of the whole block
+# that follows moves hold by tens of picoseconds: in run eco-2,
+# scan_in[2] to u_trig_x.addr1_q[1] went from +0.011 ns to -0.041 ns at ff
+# with a 10 ps margin.
+set hold_margin 0.08
 
 repair_timing -hold -hold_margin $hold_margin
+
+# Nets whose pins exceed LIMIT on the present wires, as a dict keyed by name.
+# The revision's limit, which func.sdc sets in max_transition, is put back.
+proc slew_risk_nets {limit report} {
+    set_max_transition $limit [current_design]
+    report_check_types -max_slew -violators > $report
+    set_max_transition $::max_transition [current_design]
+
+    set block [ord::get_db_block]
+    set nets  [dict create]
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        if {[string first / $name] >= 0} {
+            set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+        } else {
+            set net [[$block findBTerm $name] getNet]
+        }
+        if {![$net isSpecial] && ![$net isDoNotTouch]} {
+            dict set nets [$net getName] 1
+        }
+    }
+    close $channel
+    return $nets
+}
+
+# Slew repair of NETS alone, with every wire priced at SCALE times met1's
+# capacitance. Every other net is held, so that the scale does not spread
+# buffers over the whole block. The flow's estimate is put back.
+proc repair_slew_of {nets scale} {
+    global wire_res_per_um wire_cap_per_um eco_slew_margin cap_margin
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $nets [$net getName]]} {
+            continue
+        }
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    set_wire_rc -signal -resistance $wire_res_per_um -capacitance [expr {$wire_cap_per_um * $scale}]
+    estimate_parasitics -placement
+    repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    uplevel #0 source flow/wire_rc.tcl
+    estimate_parasitics -placement
+}
+
+# Nets at risk of the limit are picked on the extracted wires. The placement
+# estimate read the slew of such nets 1.2 to 1.9 times too low: in run
+# eco-2 all 145 pins over 0.9 ns after routing had been over 0.8 ns on the
+# base's extraction and under 0.81 ns by the estimate, so the repair never
+# saw them.
+set eco_select_slew 0.75
+
+set block [ord::get_db_block]
+set selected_nets [slew_risk_nets $eco_select_slew $report_dir/6_eco_slew_select.rpt]
+puts "report: eco nets over $eco_select_slew ns on the extracted wires [dict size $selected_nets]"
+
+set nets_before [dict create]
+foreach net [$block getNets] {
+    dict set nets_before [$net getName] 1
+}
 
 # Slew and setup are repaired on the placement estimate of every wire. On
 # the extracted wires alone the resizer prices each net that it changes with
@@ -144,6 +213,26 @@ corner_report eco_placed
 set eco_slew_margin 10
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
+
+# The picked nets and the nets that the repair made are repaired again at
+# twice the estimate's capacitance, which read above the extraction on all
+# but 2 of eco-2's 145 pins. Drivers sized up there load the nets before
+# them, so the nets then over the reserve get the same repair.
+set eco_wire_cap_scale [expr {2.0 * $wire_cap_scale}]
+
+foreach net [$block getNets] {
+    if {![dict exists $nets_before [$net getName]]} {
+        dict set selected_nets [$net getName] 1
+    }
+}
+repair_slew_of $selected_nets $eco_wire_cap_scale
+
+set loaded_nets [slew_risk_nets [expr {$::max_transition * (1.0 - $eco_slew_margin / 100.0)}] \
+    $report_dir/6_eco_slew_loaded.rpt]
+puts "report: eco nets over the reserve after the repair of the picked nets [dict size $loaded_nets]"
+if {[dict size $loaded_nets] > 0} {
+    repair_slew_of $loaded_nets $eco_wire_cap_scale
+}
 
 # Setup is repaired only when it is below zero, by sizing ahead of
 # buffering, and without pin swaps, clones or removed buffers, which the

@@ -339,3 +339,13 @@ for hold, on clk_core. A dash marks a figure that the stage does not produce.
      - 0
      - 0.813 (cells, sign-off)
      - eco-1.rst
+   * - eco-2
+     - be4f292
+     - ECO revision on route-9's base, routed to its final views, not signed off: 145 pins over 0.9 ns that the placement estimate read under its reserve, hold -0.041 ns at ff, 1 antenna net; 361 cells added (134 diodes), 117 moved
+     - +0.040
+     - 0.000
+     - -0.041 (60 ps)
+     - 0
+     - 0
+     - 0.807 (cells, final stage)
+     - eco-2.rst

@@ -349,3 +349,13 @@ for hold, on clk_core. A dash marks a figure that the stage does not produce.
      - 0
      - 0.807 (cells, final stage)
      - eco-2.rst
+   * - clean-1
+     - be54326, f93198e before the ECO stage
+     - ``make signoff`` on a clean checkout: the base to GDS, the same layout as route-9 bit for bit, whole base sign-off SIGNOFF PASS (29 passed, lock not applicable in the clone); stopped in the ECO stage
+     - +0.069
+     - 0.000
+     - +0.021
+     - 0
+     - 0
+     - 0.811 (cells, sign-off)
+     - clean-1.rst

@@ -359,3 +359,13 @@ for hold, on clk_core. A dash marks a figure that the stage does not produce.
      - 0
      - 0.811 (cells, sign-off)
      - clean-1.rst
+   * - eco-3
+     - 1aaf24c
+     - ECO revision on route-9's base, routed and signed off: FAIL on 1 met2 short (routing, LVS), open on setup -0.003 ns (1 endpoint) and 4 pins over 0.9 ns (worst 0.947 ns); 721 cells added, 308 moved, hold +0.062 ns with 60 ps
+     - -0.003
+     - -0.003
+     - +0.062 (60 ps)
+     - 0
+     - 3 (router), 0 (deck)
+     - 0.824 (cells, sign-off)
+     - eco-3.rst

@@ -27,12 +27,24 @@ runs/route-9.rst). Setup is +0.069 ns at ss, hold +0.021 ns at ff, the worst
 transition 1.118 ns against 1.2, and no net breaks the antenna rule; the
 record check compares with runs/signoff.csv, written by that run's first
 sign-off with `--record`. signoff/pending holds no row of the base
-revision. The release bar
-(`make signoff` on a clean checkout, then `signoff run --release`) has not
-been run. The ECO revision is not signed off: run eco-1 (runs/eco-1.rst)
-holds with 60 ps and keeps within its cell goals, but fails setup and the
-0.9 ns transition limit, and the stage has since been changed (see Open
-items).
+revision. `make signoff` on a clean checkout (run clean-1,
+runs/clean-1.rst) rebuilt the base from synthesis to GDS in 220 minutes,
+bit for bit the layout of route-9 (same final DEF and netlist), and the
+whole base sign-off on that build gave SIGNOFF PASS again. The ECO half of
+that run (the ECO stage, its sign-off, the views and the own checks) was
+stopped and has not run from a clean checkout, and the release bar
+(`signoff run --release`) has not been run. The ECO revision is not signed
+off. Runs eco-1 and eco-2 (runs/eco-1.rst, runs/eco-2.rst) missed the
+0.9 ns transition limit, first through buffers sized with no wire, then
+through nets whose slew the placement estimate read 1.2 to 1.9 times too
+low.
+Run eco-3 (runs/eco-3.rst, stage of commit 1aaf24c) repaired the nets
+picked on the base's extraction at doubled wire capacitance. Its sign-off
+gave SIGNOFF FAIL with 26 checks passed: one met2 short in the
+configuration registers (routing and LVS), setup -0.003 ns on one path of
+the multiply-add array and 4 pins between 0.90 and 0.95 ns, with 721 cells
+added and 308 moved, the frozen design unchanged and hold +0.062 ns with
+60 ps. Those four misses stand as rows in signoff/pending.
 
 Runs route-1 to route-6 (records in runs/) built the flow to GDS and found
 the causes of the earlier misses: the SRAM rails that broke DRC and LVS,
@@ -122,15 +134,17 @@ figure names the commit and the run that produced it.
 | DRC by the kit's deck | clean | clean (density not checked) | signoff drc, run route-9 |
 | Gate-level simulation, synthesized and final netlists | all runs pass | pass | signoff gatesim, run route-9 |
 | Equivalence, final netlist against synthesis and RTL | proved | pass (4 of 12,493 compare points by 20,000 random cycles) | signoff equiv and rtl, run route-9 |
-| Whole sign-off, ECO revision | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; slack and electrical fail (pending rows) | signoff run signoff/dibba_fce_eco.toml, run eco-1 (commit dceb98a) |
-| ECO cells added | at most 1,200 | 147 by sign-off (the stage counts 258 with its 111 diodes) | signoff goals, run eco-1 |
-| ECO cells moved | at most 400 | 106 | signoff goals, run eco-1 |
-| ECO frozen design | ports, pins, pin order, outline, clock tree and logic unchanged | pass, 0 changes | signoff frozen, run eco-1 |
-| ECO setup, every mode and corner | 0 ns or better | -0.460 ns at ss in func, 73 endpoints (through undersized repair buffers) | signoff slack, run eco-1 |
-| ECO hold with 60 ps, every mode and corner | 0 ns or better | pass, +0.015 ns at ff | signoff slack, run eco-1 |
-| ECO max transition | 0.9 ns | 114 pins over at ss, 30 at tt, 9 at ff; worst 3.04 ns | signoff electrical, run eco-1 |
-| ECO sample interval and port latency | 40 cycles, at most 56 | 40 cycles, 52.52 | signoff goals, run eco-1 |
-| ECO own checks | pass | scan shift, hold buffers (0.14%), macro clock pins and four-state pass | scripts/check_scan_shift.sh, check_hold_clock.tcl, check_four_state.sh, run eco-1 |
+| Whole sign-off, ECO revision | SIGNOFF PASS | SIGNOFF FAIL, 26 passed; routing and LVS fail on 1 short, slack and electrical open (pending rows) (eco-1: 28 passed) | signoff run signoff/dibba_fce_eco.toml, run eco-3 (commit 1aaf24c) |
+| ECO cells added | at most 1,200 | 721 by sign-off (the stage counts 907 with its 186 diodes) | signoff goals, run eco-3 |
+| ECO cells moved | at most 400 | 308 | signoff goals, run eco-3 |
+| ECO frozen design | ports, pins, pin order, outline, clock tree and logic unchanged | pass, 0 changes | signoff frozen, run eco-3 |
+| ECO setup, every mode and corner | 0 ns or better | -0.003 ns at ss in func, 1 endpoint, u_raymodel.op_1[1] to u_unit_0.sum[27] (eco-1: -0.460 ns; eco-2: +0.040 ns by the stage) | signoff slack, run eco-3 |
+| ECO hold with 60 ps, every mode and corner | 0 ns or better | pass, +0.062 ns at ff in both modes | signoff slack, run eco-3 |
+| ECO max transition | 0.9 ns | 4 pins over at ss, worst 0.947 ns at _183403_/B1 (eco-1: 114 pins, 3.04 ns; eco-2: 145 pins by the stage) | signoff electrical, run eco-3 |
+| ECO routing and LVS | clean | 1 met2 short, clknet_1_1__leaf_u_config.u_inv_x_gate.gclk to reg_dist[18]; DRC deck clean | signoff routing, lvs, drc, run eco-3 |
+| ECO sample interval and port latency | 40 cycles, at most 56 | 40 cycles, 52.52 | signoff bench, run eco-3 |
+| ECO power and IR drop | 3% per rail | 97.93 mW, 0.363% | signoff power and ir, run eco-3 |
+| ECO own checks | pass | not run on eco-3; on eco-1: scan shift, hold buffers (0.14%), macro clock pins and four-state pass | scripts/check_scan_shift.sh, check_hold_clock.tcl, check_four_state.sh, run eco-1 |
 
 The cell count is 2.8 times the plan's estimate, while the area is 26% above
 it. The synthesis script maps for delay into many small cells (52,000 of them
@@ -173,22 +187,19 @@ Changes since the freeze:
   sign-off limit, but it costs setup.
 - flow/cts.tcl creates the inner-net and far-sink leaf buffers with two
   copies of the same seven lines.
-- The ECO revision is not signed off. Run eco-1 (runs/eco-1.rst) built it
-  on route-9's base: 147 cells added by sign-off's count (the stage counts
-  258 with its 111 diodes), 253 resized and 106 moved, within the goals of
-  1,200 and 400, with no antenna net, no
-  router marker and hold passing with 60 ps at every corner. Its sign-off
-  failed on setup (-0.460 ns at ss, 73 endpoints) and transition (114 pins
-  over 0.9 ns at ss, worst 3.04 ns at `u_trig_x.u_sram/din0[15]`), both
-  from buffers that the resizer sized with no wire on the nets it changed
-  (rows in signoff/pending). The stage now repairs slew and setup on the
-  placement estimate (commit be4f292); by its estimate that leaves no pin
-  over 0.81 ns and setup at +0.020 ns, but it has not been routed or signed
-  off. The hand-off views of the ECO revision were written from eco-1.
-- `make signoff` has not been run on a clean checkout. It routes the whole
-  block three times (the detailed-route stage, the repair round and the ECO
-  round, 62, 81 and 95 minutes in runs route-9 and eco-1), so with the other
-  stages and both sign-offs it takes about seven hours at 8 threads.
+- The ECO revision is not signed off (see Status). Eco-3's last
+  violations (one short, one setup path, four slews) need a scripted fix on
+  its routed database that changes the few cells in place, since every
+  change now sends the block through a whole-block route of about 80 to 165
+  minutes. The own checks and the hand-off views have not been run on
+  eco-3; the ECO views in the build folder are eco-1's.
+- `make signoff` has been run on a clean checkout up to the base's
+  sign-off only (run clean-1). The whole target routes the block three
+  times (the detailed-route stage, the repair round and the ECO round, 73,
+  78 and about 80 to 130 minutes), so with the other stages and both
+  sign-offs it takes about seven hours at 8 threads, longer than one working
+  session. Its build folder keeps every finished stage, and the target
+  continues from the first stage whose inputs changed.
 - Release 1.0 is not made.
 - Four mutants of the first draw survive, and the tool's proof did not
   decide them within its time. Each was run beside the unmutated design

@@ -715,13 +715,14 @@ of the nets lie in the central band between x = 500 and 1,500 µm. No hold
 endpoint has less than 20 ps of slack at any corner (the worst has 21.4 ps at
 the fast corner). The transition nets are the work left to the ECO.
 
-Run eco-1 built the ECO revision on route-9's database and is not signed
-off. It added 147 cells (and 111 antenna diodes) and moved 106, held the
-frozen design unchanged and met hold with 60 ps at every corner (+0.015 ns
-at the fast corner). It failed setup (-0.460 ns at the slow corner) and the
-0.9 ns transition limit (114 pins at the slow corner), because its repair
-buffers were sized without their wires. The ECO revision's views exist from
-that run only as a trial, and its figures are not given in these notes.
+The ECO revision is built on route-9's database and is not yet signed off.
+Its latest build, run eco-3, added 721 cells (and 186 antenna diodes), moved
+308, held the frozen design unchanged and met hold with 60 ps at every
+corner (+0.062 ns at the fast corner). It misses by one met2 short in the
+configuration registers, -0.003 ns of setup on one path of the multiply-add
+array at the slow corner, and 4 pins between 0.90 and 0.95 ns. Its figures
+are therefore not given in these notes, and the ECO revision's views stand
+only as a trial until that revision is signed off.
 
 8. Estimates
 ============

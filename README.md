@@ -144,7 +144,7 @@ figure names the commit and the run that produced it.
 | ECO routing and LVS | clean | 1 met2 short, clknet_1_1__leaf_u_config.u_inv_x_gate.gclk to reg_dist[18]; DRC deck clean | signoff routing, lvs, drc, run eco-3 |
 | ECO sample interval and port latency | 40 cycles, at most 56 | 40 cycles, 52.52 | signoff bench, run eco-3 |
 | ECO power and IR drop | 3% per rail | 97.93 mW, 0.363% | signoff power and ir, run eco-3 |
-| ECO own checks | pass | not run on eco-3; on eco-1: scan shift, hold buffers (0.14%), macro clock pins and four-state pass | scripts/check_scan_shift.sh, check_hold_clock.tcl, check_four_state.sh, run eco-1 |
+| ECO own checks | pass | scan shift (8 chains), hold buffers (0.19%), macro clock pins and four-state pass | scripts/check_scan_shift.sh, check_hold_clock.tcl, check_four_state.sh, run eco-3 |
 
 The cell count is 2.8 times the plan's estimate, while the area is 26% above
 it. The synthesis script maps for delay into many small cells (52,000 of them
@@ -191,8 +191,8 @@ Changes since the freeze:
   violations (one short, one setup path, four slews) need a scripted fix on
   its routed database that changes the few cells in place, since every
   change now sends the block through a whole-block route of about 80 to 165
-  minutes. The own checks and the hand-off views have not been run on
-  eco-3; the ECO views in the build folder are eco-1's.
+  minutes. The hand-off views have not been written from eco-3; the ECO
+  views in the build folder are eco-1's.
 - `make signoff` has been run on a clean checkout up to the base's
   sign-off only (run clean-1). The whole target routes the block three
   times (the detailed-route stage, the repair round and the ECO round, 73,

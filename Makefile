@@ -291,16 +291,33 @@ ECO_SPEF     := $(foreach corner,slow typ fast,$(ECO_BUILD)/6_final_$(corner).sp
 eco: $(ECO_BUILD)/6_final.gds
 
 $(ECO_BUILD)/stamps/eco.sum: $(BUILD)/6_final.odb FORCE
-	@scripts/stamp.sh $@ flow/eco.tcl flow/round.tcl flow/round_route.tcl flow/final.tcl flow/extract.tcl flow/stage.tcl \
+	@scripts/stamp.sh $@ flow/eco.tcl flow/round.tcl flow/round_route.tcl flow/extract.tcl flow/stage.tcl \
 	    $(FLOW_COMMON) $(BUILD)/6_final.odb
 
-$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_SPEF) &: $(ECO_BUILD)/stamps/eco.sum
+# The repair, its placement and the route of the whole block
+$(ECO_BUILD)/6_eco_routed.odb: $(ECO_BUILD)/stamps/eco.sum
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	{ time ECO_BASE_DB=$(BUILD)/6_final.odb ECO_BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/eco.tcl ; } 2>&1 \
 	    | tee $(ECO_LOGS)/6_eco.log
-	{ time FLOW_BUILD_DIR=$(ECO_BUILD) FINAL_INPUT=$(ECO_BUILD)/6_eco_routed.odb FINAL_STAGE=eco REVISION=eco \
+
+# The last misses, fixed in place on the routed database
+$(ECO_BUILD)/stamps/eco_fix.sum: $(ECO_BUILD)/6_eco_routed.odb FORCE
+	@scripts/stamp.sh $@ flow/eco_fix.tcl flow/round.tcl flow/extract.tcl flow/stage.tcl \
+	    $(FLOW_COMMON) $(ECO_BUILD)/6_eco_routed.odb
+
+$(ECO_BUILD)/6_eco_fixed.odb: $(ECO_BUILD)/stamps/eco_fix.sum
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	{ time ECO_BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/eco_fix.tcl ; } 2>&1 | tee $(ECO_LOGS)/6_eco_fix.log
+
+$(ECO_BUILD)/stamps/eco_final.sum: $(ECO_BUILD)/6_eco_fixed.odb FORCE
+	@scripts/stamp.sh $@ flow/final.tcl flow/round.tcl flow/extract.tcl flow/stage.tcl \
+	    $(FLOW_COMMON) $(ECO_BUILD)/6_eco_fixed.odb
+
+$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_SPEF) &: $(ECO_BUILD)/stamps/eco_final.sum
+	{ time FLOW_BUILD_DIR=$(ECO_BUILD) FINAL_INPUT=$(ECO_BUILD)/6_eco_fixed.odb FINAL_STAGE=eco REVISION=eco \
 	    $(OPENROAD) flow/final.tcl ; } 2>&1 | tee $(ECO_LOGS)/6_eco_final.log
-	grep -h '^report:' $(ECO_LOGS)/6_eco.log $(ECO_LOGS)/6_eco_final.log > $(ECO_REPORTS)/6_eco.rpt
+	grep -h '^report:' $(ECO_LOGS)/6_eco.log $(ECO_LOGS)/6_eco_fix.log $(ECO_LOGS)/6_eco_final.log \
+	    > $(ECO_REPORTS)/6_eco.rpt
 	cat $(ECO_REPORTS)/6_eco.rpt
 
 # The technology file goes next to the ECO's DEF, for the reason given at the

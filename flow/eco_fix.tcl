@@ -1,0 +1,316 @@
+# ------------------------------------------------------------------------------
+# eco_fix.tcl    Last misses of the ECO revision, fixed in place after routing
+# ------------------------------------------------------------------------------
+
+# The ECO stage (flow/eco.tcl) routes the whole block, and its route leaves a
+# few misses that no estimate before routing foresaw: run eco-3 ended with
+# 4 pins over 0.9 ns, one array path at -0.003 ns at ss and one met2 short
+# between two nets. This stage reads that routed database and its router's
+# marker report, extracts it at every corner, and fixes each miss where it
+# is:
+#   - the driver of each net over the slew reserve is sized up,
+#   - setup under its margin is repaired by sizing alone,
+#   - the nets of the router's markers lose their wires.
+# Only the resized cells move, only the nets on their pins and the nets of
+# the markers are routed again (their guides come from an incremental
+# global route, every other net keeps its wires), and the route, antenna
+# rounds and fill run as in the repair round (flow/round.tcl).
+
+source flow/settings.tcl
+source flow/stage.tcl
+source flow/round.tcl
+set_thread_count $threads
+
+set eco_dir build/eco
+if {[info exists ::env(ECO_BUILD_DIR)]} {
+    set eco_dir $::env(ECO_BUILD_DIR)
+}
+set report_dir $eco_dir/reports
+set routed_db  $eco_dir/6_eco_routed.odb
+set fixed_db   $eco_dir/6_eco_fixed.odb
+set marker_rpt $report_dir/6_eco_drc.rpt
+
+foreach file [list $routed_db $marker_rpt] {
+    if {![file exists $file]} {
+        error "eco_fix: $file is missing; the ECO stage writes it"
+    }
+}
+
+source flow/libraries.tcl
+read_db $routed_db
+# The resizer asks for the estimate's wire values even when it only sizes
+source flow/wire_rc.tcl
+
+set_dont_use $dont_use
+set_placement_padding -masters $tie_master -left $tie_padding_sites -right $tie_padding_sites
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+corner_parasitics $routed_db $eco_dir/fix_in
+read_corner_parasitics $eco_dir/fix_in
+
+set ::env(REVISION)     eco
+set ::clock_tree_built  1
+read_sdc $func_sdc
+
+corner_report eco_fix_before
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# What the stage may change
+# ------------------------------------------------------------------------------
+
+# Clock nets and the cells on them keep their masters, and so do registers,
+# clock gates and macros, whose families are barred: only combinational
+# cells off the clock tree are sized. The flags come off before the
+# antenna repair, which stops at a flagged net (ODB-0373).
+set clock_nets [sta::find_all_clk_nets]
+set held_cells [dict create]
+foreach net $clock_nets {
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        dict set held_cells [[$iterm getInst] getName] [$iterm getInst]
+    }
+}
+dict for {name inst} $held_cells {
+    $inst setDoNotTouch 1
+}
+set held_masters {}
+foreach register [all_registers -cells] {
+    set master [[sta::sta_to_db_inst $register] getMaster]
+    if {![$master isBlock]} {
+        lappend held_masters [regsub {_[0-9]+$} [$master getName] {_*}]
+    }
+}
+set held_masters [lsort -unique $held_masters]
+set_dont_use $held_masters
+
+proc release_held {} {
+    global clock_nets held_cells
+    foreach net $clock_nets {
+        $net setDoNotTouch 0
+    }
+    dict for {name inst} $held_cells {
+        $inst setDoNotTouch 0
+    }
+}
+
+proc sizable {inst} {
+    global held_masters
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+        return 0
+    }
+    foreach pattern $held_masters {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Sizes of the family of MASTER that the flow may use, smallest first
+proc larger_sizes {master} {
+    global dont_use
+    set family [regsub {_[0-9]+$} $master {}]
+    set size   [regsub {^.*_} $master {}]
+    set sizes  {}
+    foreach cell [get_lib_cells */${family}_*] {
+        set name [get_property $cell name]
+        if {![regexp "^${family}_(\[0-9\]+)\$" $name -> candidate] || $candidate <= $size} {
+            continue
+        }
+        set barred 0
+        foreach pattern $dont_use {
+            if {[string match $pattern $name]} {
+                set barred 1
+            }
+        }
+        if {!$barred} {
+            lappend sizes [list $candidate $name]
+        }
+    }
+    return [lmap entry [lsort -integer -index 0 -unique $sizes] {lindex $entry 1}]
+}
+
+# The round's snapshot is the routed database: fill comes off, and the
+# incremental global route starts
+round_begin eco_fix
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# ------------------------------------------------------------------------------
+# Transition
+# ------------------------------------------------------------------------------
+
+# Drivers of the pins over the reserve at any corner, as a dict of cell
+# names; a pin over the reserve with no sizable driver is an error, since
+# this stage has no other fix for it
+set eco_fix_slew_reserve 0.95
+
+proc slow_drivers {report} {
+    global block eco_fix_slew_reserve
+    set_max_transition [expr {$::max_transition * $eco_fix_slew_reserve}] [current_design]
+    report_check_types -max_slew -violators > $report
+    set_max_transition $::max_transition [current_design]
+    set drivers [dict create]
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            continue
+        }
+        if {[string first / $pin] < 0} {
+            error "eco_fix: port $pin is over the reserve; this stage sizes cells only"
+        }
+        set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![sizable $driver]} {
+            error "eco_fix: $pin is over the reserve and its net [$net getName] has no driver that may be sized"
+        }
+        dict set drivers [$driver getName] $pin
+    }
+    close $channel
+    return $drivers
+}
+
+# Each driver takes the next size up until its net is within the reserve
+set resized [dict create]
+set slew_rounds 0
+while {[dict size [set drivers [slow_drivers $report_dir/6_eco_fix_slew$slew_rounds.rpt]]] > 0} {
+    incr slew_rounds
+    if {$slew_rounds > 4} {
+        error "eco_fix: pins still over the reserve after 4 sizing rounds: [dict values $drivers]"
+    }
+    dict for {name pin} $drivers {
+        set inst   [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        set sizes  [larger_sizes $master]
+        if {[llength $sizes] == 0} {
+            error "eco_fix: $name ($master) drives $pin over the reserve and has no larger size"
+        }
+        replace_cell $name [lindex $sizes 0]
+        dict set resized $name 1
+        puts "report: eco_fix slew $pin: $name $master -> [lindex $sizes 0]"
+    }
+}
+puts "report: eco_fix drivers sized for slew [dict size $resized] in $slew_rounds rounds"
+
+# ------------------------------------------------------------------------------
+# Setup
+# ------------------------------------------------------------------------------
+
+# Sizing only, on the extracted wires: no buffer, so no net is priced
+# without its wires
+set eco_fix_setup_margin 0.02
+
+if {[worst_slack -max] < $eco_fix_setup_margin} {
+    repair_timing -setup -setup_margin $eco_fix_setup_margin -sequence sizeup \
+        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
+}
+set setup_resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+        error "eco_fix: the setup repair added $name"
+    }
+    if {[dict get $cells_before $name] ne [[$inst getMaster] getName] && ![dict exists $resized $name]} {
+        dict set resized $name 1
+        incr setup_resized
+    }
+}
+puts "report: eco_fix cells sized for setup $setup_resized"
+
+corner_report eco_fix_sized
+
+# ------------------------------------------------------------------------------
+# Router markers
+# ------------------------------------------------------------------------------
+
+# The nets named by the route's markers are routed again. A marker between
+# a clock net and a signal net takes the signal net only, so that the clock
+# tree keeps its wires.
+set clock_names [dict create]
+foreach net $clock_nets {
+    dict set clock_names [$net getName] 1
+}
+set marker_nets [dict create]
+set markers 0
+set netless {}
+set channel [open $marker_rpt]
+while {[gets $channel line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        continue
+    }
+    incr markers
+    set signal {}
+    set clock  {}
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+        # The report writes the database's name, escapes included
+        set name [string range $source 4 end]
+        if {[$block findNet $name] eq "NULL"} {
+            error "eco_fix: marker net $name is not in the database"
+        }
+        if {[dict exists $clock_names $name]} {
+            lappend clock $name
+        } else {
+            lappend signal $name
+        }
+    }
+    if {[llength $signal] + [llength $clock] == 0} {
+        lappend netless [string trim $sources]
+    }
+    foreach name [expr {[llength $signal] > 0 ? $signal : $clock}] {
+        dict set marker_nets $name 1
+    }
+}
+close $channel
+puts "report: eco_fix router markers $markers, nets routed again for them [dict size $marker_nets]: [dict keys $marker_nets]"
+
+# A marker that names no net (a wire against an obstruction) is beyond this
+# stage: it is counted here and stays for the route and sign-off to report
+puts "report: eco_fix router markers that name no net, left as they are [llength $netless]: $netless"
+
+# ------------------------------------------------------------------------------
+# Placement and routing of what changed
+# ------------------------------------------------------------------------------
+
+if {[dict size $resized] == 0 && [dict size $marker_nets] == 0} {
+    puts "report: eco_fix nothing to fix, the routed database is kept"
+    file copy -force $routed_db $fixed_db
+    exit 0
+}
+
+release_held
+
+# Only the resized cells move; the nets on their pins lose their wires and
+# get new global routes
+round_place
+round_reroute $report_dir/6_eco_fix_congestion.rpt
+
+# The markers' nets lose their wires and keep their global routes
+set changed_nets [round_changed_nets]
+foreach name [dict keys $marker_nets] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    if {![dict exists $changed_nets $name]} {
+        incr round_rerouted
+    }
+}
+
+round_antennas_before_route
+round_restore_guides
+write_db $eco_dir/6_eco_fix_groute.odb
+
+# The route session routes the nets without wires over the kept ones
+set step_start [clock seconds]
+round_route_loop $eco_dir/6_eco_fix_groute.odb $fixed_db $report_dir/6_eco_fix $eco_dir/6_eco_fix_maze.log
+puts [format "report: eco_fix detailed route, antennas and fill took %d s" [expr {[clock seconds] - $step_start}]]

@@ -14,7 +14,7 @@ Dibba-FCE interface, and the design in the Dibba-FCE specification.
 
 The figures in these notes come from run route-9, its final database and its
 sign-off, unless another run is named. The base revision is signed off on that
-run (SIGNOFF PASS). The ECO revision is not yet signed off (section 7).
+run (SIGNOFF PASS). The ECO revision is signed off on run eco-4 (section 7).
 Coordinates are in µm from the lower-left corner of the die, with north at the
 top.
 
@@ -715,14 +715,14 @@ of the nets lie in the central band between x = 500 and 1,500 µm. No hold
 endpoint has less than 20 ps of slack at any corner (the worst has 21.4 ps at
 the fast corner). The transition nets are the work left to the ECO.
 
-The ECO revision is built on route-9's database and is not yet signed off.
-Its latest build, run eco-3, added 721 cells (and 186 antenna diodes), moved
-308, held the frozen design unchanged and met hold with 60 ps at every
-corner (+0.062 ns at the fast corner). It misses by one met2 short in the
-configuration registers, -0.003 ns of setup on one path of the multiply-add
-array at the slow corner, and 4 pins between 0.90 and 0.95 ns. Its figures
-are therefore not given in these notes, and the ECO revision's views stand
-only as a trial until that revision is signed off.
+The ECO revision is built on route-9's database and is signed off (run
+eco-4): the ECO stage added 721 cells (and 186 antenna diodes) and moved
+308, and the fix stage on its routed database sized 9 cells, moved 5 of
+them and added 4 diodes. Sign-off counts 721 cells added and 313 moved,
+finds the frozen design unchanged, and passes setup at +0.032 ns at the
+slow corner, hold with 60 ps at +0.062 ns at the fast corner, and every
+transition under 0.9 ns. Its census finds no net over 0.9 ns and no hold
+endpoint under 20 ps at any corner.
 
 8. Estimates
 ============

@@ -2045,6 +2045,39 @@ parasitics, and show the transition work left to the ECO.
      - 132 (526 pins) at ss, none at tt or ff
      - 0.9 ns at the ECO
 
+The ECO revision was signed off on run eco-4. Its stage repaired hold with
+80 ps of margin on route-9's extracted wires and repaired transition on the
+nets over 0.75 ns there, at twice the estimate's wire capacitance, and then
+routed the whole block. The route left one short, one array path at
+-0.003 ns and 4 pins over 0.9 ns (run eco-3). A second stage on the routed
+database sized 9 cells, moved 5 of them and routed 30 nets again over the
+kept wires. The figures of run eco-4 at sign-off are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 34 22
+
+   * - Figure
+     - Run eco-4
+     - Target
+   * - Cells added, moved
+     - 721 (and 190 antenna diodes), 313
+     - At most 1,200 and 400
+   * - Hold buffers at the final stage
+     - 159 cells, 1,592 µm², 0.19% of cell area
+     - Under 8% of cell area
+   * - Worst hold slack with 60 ps, ff, both modes
+     - +0.062 ns, ``u_bicubic.col_first[2]`` to the scan data input of
+       ``u_output.command_x[17]``
+     - 0 ns or more
+   * - Worst setup slack, ``func``, ss
+     - +0.032 ns, ``u_raymodel.op_1[10]`` to ``u_raymodel.u_unit_0.carry[33]``
+     - 0 ns or more
+   * - Pins over 0.9 ns, every corner
+     - None
+     - 0.9 ns at the ECO
+
 14.6 IR drop
 ------------
 

@@ -369,3 +369,13 @@ for hold, on clk_core. A dash marks a figure that the stage does not produce.
      - 3 (router), 0 (deck)
      - 0.824 (cells, sign-off)
      - eco-3.rst
+   * - eco-4
+     - c2ecb69
+     - ECO revision: eco-3's routed database through the fix stage (9 cells sized, 5 moved, 30 nets routed again over the kept wires, 4 diodes), signed off: SIGNOFF PASS, 30 passed; 721 cells added, 313 moved, 0 pins over 0.9 ns, hold +0.062 ns with 60 ps; own checks pass
+     - +0.032
+     - 0.000
+     - +0.062 (60 ps)
+     - 0
+     - 0
+     - 0.824 (cells, sign-off)
+     - eco-4.rst

@@ -20,31 +20,51 @@ corner. Earlier pictures are in runs/.
 
 ## Status
 
-The base revision is signed off: the whole `signoff run
+Both revisions are signed off.
+
+The base revision: the whole `signoff run
 signoff/dibba_fce.toml` on run route-9's layout (commit dceb98a) gave
 SIGNOFF PASS with 30 checks passed, in both modes at every corner (record
 runs/route-9.rst). Setup is +0.069 ns at ss, hold +0.021 ns at ff, the worst
 transition 1.118 ns against 1.2, and no net breaks the antenna rule; the
 record check compares with runs/signoff.csv, written by that run's first
-sign-off with `--record`. signoff/pending holds no row of the base
-revision. `make signoff` on a clean checkout (run clean-1,
+sign-off with `--record`. `make signoff` on a clean checkout (run clean-1,
 runs/clean-1.rst) rebuilt the base from synthesis to GDS in 220 minutes,
 bit for bit the layout of route-9 (same final DEF and netlist), and the
-whole base sign-off on that build gave SIGNOFF PASS again. The ECO half of
-that run (the ECO stage, its sign-off, the views and the own checks) was
-stopped and has not run from a clean checkout, and the release bar
-(`signoff run --release`) has not been run. The ECO revision is not signed
-off. Runs eco-1 and eco-2 (runs/eco-1.rst, runs/eco-2.rst) missed the
-0.9 ns transition limit, first through buffers sized with no wire, then
-through nets whose slew the placement estimate read 1.2 to 1.9 times too
-low.
-Run eco-3 (runs/eco-3.rst, stage of commit 1aaf24c) repaired the nets
-picked on the base's extraction at doubled wire capacitance. Its sign-off
-gave SIGNOFF FAIL with 26 checks passed: one met2 short in the
-configuration registers (routing and LVS), setup -0.003 ns on one path of
-the multiply-add array and 4 pins between 0.90 and 0.95 ns, with 721 cells
-added and 308 moved, the frozen design unchanged and hold +0.062 ns with
-60 ps. Those four misses stand as rows in signoff/pending.
+whole base sign-off on that build gave SIGNOFF PASS again.
+
+The ECO revision: the whole `signoff run signoff/dibba_fce_eco.toml` on run
+eco-4's layout gave SIGNOFF PASS with 30 checks passed, in both modes at
+every corner, at the final limits of 60 ps of hold uncertainty and 0.9 ns
+of transition (record runs/eco-4.rst). Eco-4 is the ECO stage of commit
+1aaf24c on route-9's base (run eco-3) followed by the fix stage of commit
+c2ecb69, which sized 9 cells and routed 30 nets again on the routed
+database. Setup is +0.032 ns at ss, hold +0.062 ns at ff with 60 ps, no pin
+is over 0.9 ns, and sign-off counts 721 cells added and 313 moved against
+goals of 1,200 and 400, with the ports, pins, outline, clock tree and logic
+of the base unchanged. The own checks pass on it. signoff/pending holds no
+row.
+
+![Routed ECO revision, run eco-4](runs/eco-4.png)
+
+The picture is the ECO revision's routed block of run eco-4, drawn by
+scripts/layout_image.py as route-9's is: the same floorplan, macros and
+clock tree, with the ECO's buffers and resized cells in the logic band.
+
+`make signoff` has rebuilt the base from a clean checkout (run clean-1);
+its ECO half from that checkout and the release bars (`signoff run
+--release`) have not yet been run on both revisions, so release 1.0 is
+not made.
+
+The ECO revision took four runs. Runs eco-1 and eco-2 (runs/eco-1.rst,
+runs/eco-2.rst) missed the 0.9 ns transition limit, first through buffers
+sized with no wire, then through nets whose slew the placement estimate
+read 1.2 to 1.9 times too low. Run eco-3 (runs/eco-3.rst, stage of commit
+1aaf24c) repaired the nets picked on the base's extraction at doubled wire
+capacitance and missed by one met2 short in the configuration registers,
+setup -0.003 ns on one path of the multiply-add array and 4 pins between
+0.90 and 0.95 ns; the fix stage of eco-4 cleared those on eco-3's routed
+database.
 
 Runs route-1 to route-6 (records in runs/) built the flow to GDS and found
 the causes of the earlier misses: the SRAM rails that broke DRC and LVS,
@@ -134,17 +154,20 @@ figure names the commit and the run that produced it.
 | DRC by the kit's deck | clean | clean (density not checked) | signoff drc, run route-9 |
 | Gate-level simulation, synthesized and final netlists | all runs pass | pass | signoff gatesim, run route-9 |
 | Equivalence, final netlist against synthesis and RTL | proved | pass (4 of 12,493 compare points by 20,000 random cycles) | signoff equiv and rtl, run route-9 |
-| Whole sign-off, ECO revision | SIGNOFF PASS | SIGNOFF FAIL, 26 passed; routing and LVS fail on 1 short, slack and electrical open (pending rows) (eco-1: 28 passed) | signoff run signoff/dibba_fce_eco.toml, run eco-3 (commit 1aaf24c) |
-| ECO cells added | at most 1,200 | 721 by sign-off (the stage counts 907 with its 186 diodes) | signoff goals, run eco-3 |
-| ECO cells moved | at most 400 | 308 | signoff goals, run eco-3 |
-| ECO frozen design | ports, pins, pin order, outline, clock tree and logic unchanged | pass, 0 changes | signoff frozen, run eco-3 |
-| ECO setup, every mode and corner | 0 ns or better | -0.003 ns at ss in func, 1 endpoint, u_raymodel.op_1[1] to u_unit_0.sum[27] (eco-1: -0.460 ns; eco-2: +0.040 ns by the stage) | signoff slack, run eco-3 |
-| ECO hold with 60 ps, every mode and corner | 0 ns or better | pass, +0.062 ns at ff in both modes | signoff slack, run eco-3 |
-| ECO max transition | 0.9 ns | 4 pins over at ss, worst 0.947 ns at _183403_/B1 (eco-1: 114 pins, 3.04 ns; eco-2: 145 pins by the stage) | signoff electrical, run eco-3 |
-| ECO routing and LVS | clean | 1 met2 short, clknet_1_1__leaf_u_config.u_inv_x_gate.gclk to reg_dist[18]; DRC deck clean | signoff routing, lvs, drc, run eco-3 |
-| ECO sample interval and port latency | 40 cycles, at most 56 | 40 cycles, 52.52 | signoff bench, run eco-3 |
-| ECO power and IR drop | 3% per rail | 97.93 mW, 0.363% | signoff power and ir, run eco-3 |
-| ECO own checks | pass | scan shift (8 chains), hold buffers (0.19%), macro clock pins and four-state pass | scripts/check_scan_shift.sh, check_hold_clock.tcl, check_four_state.sh, run eco-3 |
+| Whole sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (eco-3: FAIL, 26 passed; eco-1: 28 passed) | signoff run signoff/dibba_fce_eco.toml, run eco-4 (commit c2ecb69 on eco-3's route of 1aaf24c) |
+| ECO cells added | at most 1,200 | 721 by sign-off (the stages count 911 with their 190 diodes) | signoff goals, run eco-4 |
+| ECO cells moved | at most 400 | 313 (308 by the ECO stage, 5 by the fix stage) | signoff goals, run eco-4 |
+| ECO frozen design | ports, pins, pin order, outline, clock tree and logic unchanged | pass, 0 changes | signoff frozen, run eco-4 |
+| ECO setup, every mode and corner | 0 ns or better | pass, +0.032 ns at ss in func, u_raymodel.op_1[10] to u_unit_0.carry[33] (eco-3: -0.003 ns; eco-1: -0.460 ns) | signoff slack, run eco-4 |
+| ECO hold with 60 ps, every mode and corner | 0 ns or better | pass, +0.062 ns at ff in both modes | signoff slack, run eco-4 |
+| ECO max transition | 0.9 ns | pass, 0 pins over at every corner (eco-3: 4 pins, 0.947 ns; eco-1: 114 pins, 3.04 ns) | signoff electrical, run eco-4 |
+| ECO routing, LVS and DRC | clean | clean: 0 shorts, 0 opens, 0 router markers, LVS and the kit's DRC deck pass (eco-3: 1 met2 short) | signoff routing, lvs, drc, run eco-4 |
+| ECO antenna rule | 0 nets | 0 nets | signoff antenna, run eco-4 |
+| ECO sample interval and port latency | 40 cycles, at most 56 | 40 cycles, 52.52 | signoff bench, run eco-4 |
+| ECO clock-pin slew at tt, port skew | 150 ps, 0.5 ns | 98.8 ps, 0.187 ns at ss | signoff clocks, run eco-4 |
+| ECO power and IR drop | 3% per rail | 97.93 mW, 0.364% VDD, 0.349% VSS | signoff power and ir, run eco-4 |
+| ECO census | listed: nets over 0.9 ns, hold endpoints under 20 ps | 0 nets, 0 endpoints, both modes at every corner | scripts/eco_census.tcl, run eco-4 |
+| ECO own checks | pass | scan shift (8 chains), hold buffers (0.19%), macro clock pins and four-state pass | scripts/check_scan_shift.sh, check_hold_clock.tcl, check_four_state.sh, run eco-4 |
 
 The cell count is 2.8 times the plan's estimate, while the area is 26% above
 it. The synthesis script maps for delay into many small cells (52,000 of them
@@ -177,22 +200,21 @@ Changes since the freeze:
 
 - The post-route repair round routes the whole block again whenever it
   changes a cell (runs route-5 and route-6, seven attempts, none finished):
-  kept wires bring DRT-1231 on unchanged cells' pins, for a cause not yet
-  found. The same holds for the ECO revision's round. In run route-9 such a
-  round (2 hold nets and 4 antenna nets) took 81 minutes, 39 of them for the
-  first route. A round that changes nothing keeps the routes (commit
-  9a994dc); that path has not yet run.
+  routes over kept wires met DRT-1231 on unchanged cells' pins there. The
+  ECO stage's round does the same. In run route-9 such a round (2 hold
+  nets and 4 antenna nets) took 81 minutes, 39 of them for the first route,
+  and in run eco-3 the ECO stage's route took 165 minutes. The ECO fix stage
+  (run eco-4) did route 30 nets over the kept wires of every other net
+  without DRT-1231, in two routes of 20 minutes; what made route-6's
+  attempts fail (1,583 nets without wires there) has not been isolated, and
+  the two rounds were left as they are, since they built the signed-off
+  layouts. A round that changes nothing keeps the routes (commit 9a994dc);
+  that path has not yet run.
 - Clock arrival differs by about 0.4 ns between launch and capture on the
   worst array and bicubic paths (route-4: 4.305 against 3.889 ns). Not a
   sign-off limit, but it costs setup.
 - flow/cts.tcl creates the inner-net and far-sink leaf buffers with two
   copies of the same seven lines.
-- The ECO revision is not signed off (see Status). Eco-3's last
-  violations (one short, one setup path, four slews) need a scripted fix on
-  its routed database that changes the few cells in place, since every
-  change now sends the block through a whole-block route of about 80 to 165
-  minutes. The hand-off views have not been written from eco-3; the ECO
-  views in the build folder are eco-1's.
 - `make signoff` has been run on a clean checkout up to the base's
   sign-off only (run clean-1). The whole target routes the block three
   times (the detailed-route stage, the repair round and the ECO round, 73,

@@ -530,7 +530,8 @@ chain's clock (6.25 ns for chains 0 to 6, 10 ns for chain 7).
 revision into ``build/handoff/eco``. It reads the revision's final database,
 its GDS and one SPEF per corner, and writes nothing if any of them is missing.
 Each view is written in an openroad session of its own, with its log in
-``logs``. For run route-9 the base revision's views were written in this way.
+``logs``. The base revision's views were written in this way from run
+route-9, and the ECO revision's from run eco-4.
 The files are listed in the following table.
 
 .. list-table::

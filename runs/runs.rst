@@ -379,3 +379,23 @@ for hold, on clk_core. A dash marks a figure that the stage does not produce.
      - 0
      - 0.824 (cells, sign-off)
      - eco-4.rst
+   * - clean-2
+     - fe3abc2 for the ECO stage, 279c0c9 after it
+     - ``make signoff`` on clean-1's clean checkout, from the ECO stage on: ECO revision with the same final DEF and netlist as eco-4, views of both revisions, both whole sign-offs SIGNOFF PASS (29 and 30 passed, lock not applicable in the clone), every own check passes
+     - +0.032 (ECO)
+     - 0.000
+     - +0.062 (60 ps)
+     - 0
+     - 0
+     - 0.824 (cells, sign-off)
+     - clean-2.rst
+   * - release-1
+     - 279c0c9 (base), b7c8453 (ECO)
+     - ``signoff run --release`` on both configurations in the working checkout, on route-9's and eco-4's layouts: SIGNOFF PASS, 30 and 31 passed
+     - +0.069 (base), +0.032 (ECO)
+     - 0.000
+     - +0.021 (base), +0.062 (ECO, 60 ps)
+     - 0
+     - 0
+     - 0.811 (base), 0.824 (ECO)
+     - release-1.rst

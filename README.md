@@ -51,10 +51,17 @@ The picture is the ECO revision's routed block of run eco-4, drawn by
 scripts/layout_image.py as route-9's is: the same floorplan, macros and
 clock tree, with the ECO's buffers and resized cells in the logic band.
 
-`make signoff` has rebuilt the base from a clean checkout (run clean-1);
-its ECO half from that checkout and the release bars (`signoff run
---release`) have not yet been run on both revisions, so release 1.0 is
-not made.
+Release 1.0 is commit 279c0c9: its design, constraints, flow and sign-off
+configurations built both revisions from a clean checkout, and the
+commits after it add run records and documents only. `make signoff` on a
+clean clone (run clean-1, then run clean-2, runs/clean-2.rst) rebuilt the
+base bit for bit and the ECO revision with the same final DEF and netlist
+as eco-4, and scripts/signoff.sh gave SIGNOFF PASS for both configurations
+(29 and 30 checks passed, the lock check not applicable in the clone) and
+passed every own check. `signoff run --release` gave SIGNOFF PASS on both
+configurations in the working checkout, where the lock check passes: 30
+checks for the base and 31 for the ECO revision (runs/release-1.rst). The
+figures in the table below are those of the released layouts.
 
 The ECO revision took four runs. Runs eco-1 and eco-2 (runs/eco-1.rst,
 runs/eco-2.rst) missed the 0.9 ns transition limit, first through buffers
@@ -109,7 +116,7 @@ figure names the commit and the run that produced it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sample interval | 40 cycles | 40 cycles | signoff bench, bench_interval_cycles, fe32707 |
+| Sample interval | 40 cycles | 40 cycles; the sustained workload run passes on the base's final netlist too | signoff bench, bench_interval_cycles, fe32707; signoff gatesim (final/test=workload), run route-9 |
 | Port latency, largest | 56 cycles | 52.52 cycles (51.95 at nominal clocks) | signoff bench, bench_max_latency_cycles, fe32707 |
 | Core-side latency | constant | edge 46 for every packet | doc/plan.rst section 7, bench latency check |
 | Command error after three steps | 1 command LSB | 0.31 command LSB | model/sweep.py |
@@ -163,7 +170,7 @@ figure names the commit and the run that produced it.
 | ECO max transition | 0.9 ns | pass, 0 pins over at every corner (eco-3: 4 pins, 0.947 ns; eco-1: 114 pins, 3.04 ns) | signoff electrical, run eco-4 |
 | ECO routing, LVS and DRC | clean | clean: 0 shorts, 0 opens, 0 router markers, LVS and the kit's DRC deck pass (eco-3: 1 met2 short) | signoff routing, lvs, drc, run eco-4 |
 | ECO antenna rule | 0 nets | 0 nets | signoff antenna, run eco-4 |
-| ECO sample interval and port latency | 40 cycles, at most 56 | 40 cycles, 52.52 | signoff bench, run eco-4 |
+| ECO sample interval and port latency | 40 cycles, at most 56 | 40 cycles, 52.52 in the RTL bench; the sustained workload run passes on the ECO revision's final netlist, and the bench fails a run with a gap other than 40 cycles at full rate or a latency over 56 | signoff bench and gatesim (final/test=workload), run eco-4 |
 | ECO clock-pin slew at tt, port skew | 150 ps, 0.5 ns | 98.8 ps, 0.187 ns at ss | signoff clocks, run eco-4 |
 | ECO power and IR drop | 3% per rail | 97.93 mW, 0.364% VDD, 0.349% VSS | signoff power and ir, run eco-4 |
 | ECO census | listed: nets over 0.9 ns, hold endpoints under 20 ps | 0 nets, 0 endpoints, both modes at every corner | scripts/eco_census.tcl, run eco-4 |
@@ -215,14 +222,21 @@ Changes since the freeze:
   sign-off limit, but it costs setup.
 - flow/cts.tcl creates the inner-net and far-sink leaf buffers with two
   copies of the same seven lines.
-- `make signoff` has been run on a clean checkout up to the base's
-  sign-off only (run clean-1). The whole target routes the block three
-  times (the detailed-route stage, the repair round and the ECO round, 73,
-  78 and about 80 to 130 minutes), so with the other stages and both
-  sign-offs it takes about seven hours at 8 threads, longer than one working
-  session. Its build folder keeps every finished stage, and the target
-  continues from the first stage whose inputs changed.
-- Release 1.0 is not made.
+- flow/eco_fix.tcl opens its session (database, wire values, barred cells,
+  padding, routing layers, extraction at every corner and the revision's
+  constraints) with the same sequence of about 20 lines as flow/eco.tcl.
+  A shared procedure would change flow/eco.tcl, whose route built the
+  signed-off ECO layout and takes about three hours to run again.
+- The whole `make signoff` routes the block three times (the
+  detailed-route stage, the repair round and the ECO stage's round, about
+  73, 78 and 160 minutes), so from an empty build folder it takes about
+  eight hours at 8 threads, longer than one working session. On a clean
+  clone it ran in two parts (runs clean-1 and clean-2): its build folder
+  keeps every finished stage, and the target continues from the first stage
+  whose inputs changed. It has not run in one piece from an empty folder.
+- The release runs were made in the working checkout on the same layouts as
+  the clean checkout's, and not in the clone, where the lock check has no
+  locked limits to compare with (runs/release-1.rst).
 - Four mutants of the first draw survive, and the tool's proof did not
   decide them within its time. Each was run beside the unmutated design
   through all ten bench runs, with every output compared at every clock edge
@@ -281,7 +295,7 @@ Other targets:
 | `scripts/check_scan_shift.sh DB REPORT` | shift simulation through every chain |
 | `CHECK_DB=DB openroad -exit scripts/check_hold_clock.tcl` | hold-buffer share and macro clock skew |
 | `CENSUS_DB=DB [CENSUS_PARASITICS=FOLDER] openroad -exit scripts/eco_census.tcl` | nets over 0.9 ns and hold endpoints under 20 ps, by mode, corner and region, on per-corner SPEFs |
-| `make eco` | the ECO revision from the base's final database, in build/eco: repair for 60 ps of hold uncertainty and 0.9 ns, the round of flow/round.tcl, GDS |
+| `make eco` | the ECO revision from the base's final database, in build/eco: repair for 60 ps of hold uncertainty and 0.9 ns and the round of flow/round.tcl (flow/eco.tcl), then the in-place fix of the routed database's last misses (flow/eco_fix.tcl: drivers sized for slew and setup, markers' nets routed again), final stage and GDS |
 | `make signoff` | both revisions, their views, both sign-off configurations and the own checks (scripts/signoff.sh) |
 | `make handoff [REVISION=eco]` | hand-off views of a revision in build/handoff/REVISION: GDS, abstract LEF, Liberty at ss, tt and ff, netlists with and without supply pins, SPEF by corner, SDC by mode |
 | `make early` | `signoff run --early` on the placed database |

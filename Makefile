@@ -285,16 +285,16 @@ ECO_BUILD    := build/eco
 ECO_LOGS     := $(ECO_BUILD)/logs
 ECO_REPORTS  := $(ECO_BUILD)/reports
 ECO_SPEF     := $(foreach corner,slow typ fast,$(ECO_BUILD)/6_final_$(corner).spef) $(ECO_BUILD)/6_final.spef
+ECO_COMMON   := flow/eco_common.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/round.tcl flow/extract.tcl flow/stage.tcl
 
 .PHONY: eco
 
 eco: $(ECO_BUILD)/6_final.gds
 
 $(ECO_BUILD)/stamps/eco.sum: $(BUILD)/6_final.odb FORCE
-	@scripts/stamp.sh $@ flow/eco.tcl flow/round.tcl flow/round_route.tcl flow/extract.tcl flow/stage.tcl \
-	    $(FLOW_COMMON) $(BUILD)/6_final.odb
+	@scripts/stamp.sh $@ flow/eco.tcl $(ECO_COMMON) $(FLOW_COMMON) $(BUILD)/6_final.odb
 
-# The repair, its placement and the route of the whole block
+# The repair, its placement and the route of the nets that it changed
 $(ECO_BUILD)/6_eco_routed.odb: $(ECO_BUILD)/stamps/eco.sum
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	{ time ECO_BASE_DB=$(BUILD)/6_final.odb ECO_BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/eco.tcl ; } 2>&1 \
@@ -302,8 +302,7 @@ $(ECO_BUILD)/6_eco_routed.odb: $(ECO_BUILD)/stamps/eco.sum
 
 # The last misses, fixed in place on the routed database
 $(ECO_BUILD)/stamps/eco_fix.sum: $(ECO_BUILD)/6_eco_routed.odb FORCE
-	@scripts/stamp.sh $@ flow/eco_fix.tcl flow/round.tcl flow/extract.tcl flow/stage.tcl \
-	    $(FLOW_COMMON) $(ECO_BUILD)/6_eco_routed.odb
+	@scripts/stamp.sh $@ flow/eco_fix.tcl $(ECO_COMMON) $(FLOW_COMMON) $(ECO_BUILD)/6_eco_routed.odb
 
 $(ECO_BUILD)/6_eco_fixed.odb: $(ECO_BUILD)/stamps/eco_fix.sum
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
@@ -348,10 +347,16 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.def $(ECO_BUILD)/klayout.lyt scri
 # ------------------------------------------------------------------------------
 
 # Rebuilds both revisions from the committed files, writes their views, and
-# runs both sign-off configurations and the own checks
-.PHONY: signoff
+# runs both sign-off configurations and the own checks. With make -j2 the
+# base's views and sign-off run beside the ECO stages.
+.PHONY: signoff signoff-base signoff-eco
 
-signoff: gds picture eco
+signoff: signoff-base signoff-eco
+
+signoff-base: gds picture
 	$(MAKE) --no-print-directory handoff REVISION=base
+	scripts/signoff.sh base
+
+signoff-eco: eco
 	$(MAKE) --no-print-directory handoff REVISION=eco
-	scripts/signoff.sh
+	scripts/signoff.sh eco

@@ -2,53 +2,15 @@
 # eco.tcl    ECO revision repair on the base's final database
 # ------------------------------------------------------------------------------
 
-source flow/settings.tcl
-source flow/stage.tcl
-source flow/round.tcl
-set_thread_count $threads
+source flow/eco_common.tcl
 
-# A trial may start from another base and write elsewhere. The ECO never
-# writes into the base's folder, which sign-off's frozen check compares with.
-set base_db  build/$design_name/6_final.odb
-set eco_dir  build/eco
+# A trial may start from another base
+set base_db build/$design_name/6_final.odb
 if {[info exists ::env(ECO_BASE_DB)]} {
     set base_db $::env(ECO_BASE_DB)
 }
-if {[info exists ::env(ECO_BUILD_DIR)]} {
-    set eco_dir $::env(ECO_BUILD_DIR)
-}
-foreach base_folder [list build/$design_name $build_dir] {
-    if {[file normalize $eco_dir] eq [file normalize $base_folder]} {
-        error "eco: $eco_dir is the base flow's folder, choose another"
-    }
-}
 
-set report_dir $eco_dir/reports
-file mkdir $eco_dir $report_dir
-
-source flow/libraries.tcl
-read_db $base_db
-source flow/wire_rc.tcl
-
-set_dont_use $dont_use
-
-set_placement_padding -masters $tie_master -left $tie_padding_sites -right $tie_padding_sites
-
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-
-# ------------------------------------------------------------------------------
-# Parasitics of the base
-# ------------------------------------------------------------------------------
-
-corner_parasitics $base_db $eco_dir/base
-read_corner_parasitics $eco_dir/base
-
-# The revision sets 60 ps of hold uncertainty and the 0.9 ns transition limit.
-# Read on the extracted wires, which set the mean clock arrival at the ports.
-set ::env(REVISION)     eco
-set ::clock_tree_built  1
-read_sdc $func_sdc
-
+eco_open $base_db $eco_dir/base
 corner_report eco_base
 
 # ------------------------------------------------------------------------------
@@ -262,16 +224,19 @@ foreach inst $clock_cells {
 
 set step_start [clock seconds]
 round_place
-round_reroute $report_dir/6_eco_congestion.rpt
+set clock_names [eco_clock_names]
+eco_reroute $clock_names $report_dir/6_eco_congestion.rpt
 puts [format "report: eco placement and global route took %d s" [expr {[clock seconds] - $step_start}]]
 
 round_antennas_before_route
+eco_release_diode_nets $clock_names
 round_restore_guides
-round_release_wires
+
 write_db $eco_dir/6_eco_groute.odb
 
 set step_start [clock seconds]
-round_route_loop $eco_dir/6_eco_groute.odb $eco_dir/6_eco_routed.odb $report_dir/6_eco $eco_dir/6_eco_maze.log
+eco_route $eco_dir/6_eco_groute.odb $eco_dir/6_eco_routed.odb [dict keys $clock_names] \
+    $report_dir/6_eco $eco_dir/6_eco_maze.log
 puts [format "report: eco detailed route, antennas and fill took %d s" [expr {[clock seconds] - $step_start}]]
 
 # The last route session filled the block and counted the round's cells. The

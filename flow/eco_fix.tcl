@@ -2,30 +2,19 @@
 # eco_fix.tcl    Last misses of the ECO revision, fixed in place after routing
 # ------------------------------------------------------------------------------
 
-# The ECO stage (flow/eco.tcl) routes the whole block, and its route leaves a
-# few misses that no estimate before routing foresaw: run eco-3 ended with
-# 4 pins over 0.9 ns, one array path at -0.003 ns at ss and one met2 short
-# between two nets. This stage reads that routed database and its router's
-# marker report, extracts it at every corner, and fixes each miss where it
-# is:
+# The ECO stage's route leaves a few misses that no estimate before routing
+# foresees: run eco-3 ended with 4 pins over 0.9 ns, one array path at
+# -0.003 ns at ss and one met2 short between two nets. This stage reads the
+# routed database and its router's marker report, extracts it at every
+# corner, and fixes each miss where it is:
 #   - the driver of each net over the slew reserve is sized up,
 #   - setup under its margin is repaired by sizing alone,
-#   - the nets of the router's markers lose their wires.
-# Only the resized cells move, only the nets on their pins and the nets of
-# the markers are routed again (their guides come from an incremental
-# global route, every other net keeps its wires), and the route, antenna
-# rounds and fill run as in the repair round (flow/round.tcl).
+#   - the signal nets of the router's markers lose their wires.
+# Only the resized cells move, and only the nets on their pins and the nets
+# of the markers are routed again, over the kept wires of the rest.
 
-source flow/settings.tcl
-source flow/stage.tcl
-source flow/round.tcl
-set_thread_count $threads
+source flow/eco_common.tcl
 
-set eco_dir build/eco
-if {[info exists ::env(ECO_BUILD_DIR)]} {
-    set eco_dir $::env(ECO_BUILD_DIR)
-}
-set report_dir $eco_dir/reports
 set routed_db  $eco_dir/6_eco_routed.odb
 set fixed_db   $eco_dir/6_eco_fixed.odb
 set marker_rpt $report_dir/6_eco_drc.rpt
@@ -36,21 +25,7 @@ foreach file [list $routed_db $marker_rpt] {
     }
 }
 
-source flow/libraries.tcl
-read_db $routed_db
-# The resizer asks for the estimate's wire values even when it only sizes
-source flow/wire_rc.tcl
-
-set_dont_use $dont_use
-set_placement_padding -masters $tie_master -left $tie_padding_sites -right $tie_padding_sites
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-
-corner_parasitics $routed_db $eco_dir/fix_in
-read_corner_parasitics $eco_dir/fix_in
-
-set ::env(REVISION)     eco
-set ::clock_tree_built  1
-read_sdc $func_sdc
+eco_open $routed_db $eco_dir/fix_in
 
 corner_report eco_fix_before
 
@@ -234,12 +209,9 @@ corner_report eco_fix_sized
 # ------------------------------------------------------------------------------
 
 # The nets named by the route's markers are routed again. A marker between
-# a clock net and a signal net takes the signal net only, so that the clock
+# a clock net and a signal net takes the signal net only, since the clock
 # tree keeps its wires.
-set clock_names [dict create]
-foreach net $clock_nets {
-    dict set clock_names [$net getName] 1
-}
+set clock_names [eco_clock_names]
 set marker_nets [dict create]
 set markers 0
 set netless {}
@@ -266,7 +238,10 @@ while {[gets $channel line] >= 0} {
     if {[llength $signal] + [llength $clock] == 0} {
         lappend netless [string trim $sources]
     }
-    foreach name [expr {[llength $signal] > 0 ? $signal : $clock}] {
+    if {[llength $signal] == 0 && [llength $clock] > 0} {
+        error "eco_fix: a marker names only clock nets, which keep their wires: $clock"
+    }
+    foreach name $signal {
         dict set marker_nets $name 1
     }
 }
@@ -292,25 +267,18 @@ release_held
 # Only the resized cells move; the nets on their pins lose their wires and
 # get new global routes
 round_place
-round_reroute $report_dir/6_eco_fix_congestion.rpt
+eco_reroute $clock_names $report_dir/6_eco_fix_congestion.rpt
 
 # The markers' nets lose their wires and keep their global routes
-set changed_nets [round_changed_nets]
-foreach name [dict keys $marker_nets] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    if {![dict exists $changed_nets $name]} {
-        incr round_rerouted
-    }
-}
+eco_release $marker_nets
 
 round_antennas_before_route
+eco_release_diode_nets $clock_names
 round_restore_guides
 write_db $eco_dir/6_eco_fix_groute.odb
 
 # The route session routes the nets without wires over the kept ones
 set step_start [clock seconds]
-round_route_loop $eco_dir/6_eco_fix_groute.odb $fixed_db $report_dir/6_eco_fix $eco_dir/6_eco_fix_maze.log
+eco_route $eco_dir/6_eco_fix_groute.odb $fixed_db [dict keys $clock_names] \
+    $report_dir/6_eco_fix $eco_dir/6_eco_fix_maze.log
 puts [format "report: eco_fix detailed route, antennas and fill took %d s" [expr {[clock seconds] - $step_start}]]

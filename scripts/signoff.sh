@@ -2,7 +2,7 @@
 # ------------------------------------------------------------------------------
 # signoff.sh    Sign-off of both revisions and the own checks
 # ------------------------------------------------------------------------------
-# usage: signoff.sh (after make gds picture eco handoff of both revisions)
+# usage: signoff.sh [base|eco] (after make gds picture eco handoff of the revision)
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -23,10 +23,18 @@ run() {
 }
 
 verdict() {
-    local config=$1 out=$2
-    signoff run "$config" -j 12 --out "$out" 2>&1 | tee "$out.log"
+    local config=$1 out=$2 cores=$3
+    signoff run "$config" -j "$cores" --out "$out" 2>&1 | tee "$out.log"
     tail -1 "$out.log" | grep -q '^SIGNOFF PASS'
 }
+
+revisions=(base eco)
+if [ $# -gt 0 ]; then
+    case "$1" in
+        base|eco) revisions=("$1") ;;
+        *) echo "signoff.sh: unknown revision $1" >&2; exit 2 ;;
+    esac
+fi
 
 mkdir -p build/signoff
 
@@ -34,14 +42,21 @@ mkdir -p build/signoff
 # Sign-off configurations
 # ------------------------------------------------------------------------------
 
-run "signoff, base revision" verdict signoff/dibba_fce.toml build/signoff/dibba_fce
-run "signoff, ECO revision"  verdict signoff/dibba_fce_eco.toml build/signoff/dibba_fce_eco
+# The base's sign-off runs beside the ECO stages in make -j2 signoff, so it
+# takes fewer cores
+for revision in "${revisions[@]}"; do
+    if [ "$revision" = base ]; then
+        run "signoff, base revision" verdict signoff/dibba_fce.toml build/signoff/dibba_fce 6
+    else
+        run "signoff, ECO revision" verdict signoff/dibba_fce_eco.toml build/signoff/dibba_fce_eco 12
+    fi
+done
 
 # ------------------------------------------------------------------------------
 # Own checks on each revision
 # ------------------------------------------------------------------------------
 
-for revision in base eco; do
+for revision in "${revisions[@]}"; do
     layout=build/dibba_fce
     [ "$revision" = eco ] && layout=build/eco
     run "scan shift, $revision" scripts/check_scan_shift.sh $layout/6_final.odb \
@@ -55,7 +70,9 @@ for revision in base eco; do
         openroad -no_init -exit scripts/eco_census.tcl
 done
 
-run "four-state reset check, RTL" scripts/check_four_state.sh rtl
+if [ "${revisions[0]}" = base ]; then
+    run "four-state reset check, RTL" scripts/check_four_state.sh rtl
+fi
 
 if [ ${#failed[@]} -gt 0 ]; then
     echo "signoff.sh: ${#failed[@]} failed: ${failed[*]}"

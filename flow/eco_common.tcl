@@ -1,0 +1,351 @@
+# ------------------------------------------------------------------------------
+# eco_common.tcl    Session opening and incremental route of the ECO
+# ------------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/stage.tcl
+source flow/round.tcl
+source flow/eco_hold.tcl
+set_thread_count $threads
+
+# A trial may write elsewhere. The ECO never writes into the base's folder,
+# which sign-off's frozen check compares with.
+set eco_dir build/eco
+if {[info exists ::env(ECO_BUILD_DIR)]} {
+    set eco_dir $::env(ECO_BUILD_DIR)
+}
+foreach base_folder [list build/$design_name $build_dir] {
+    if {[file normalize $eco_dir] eq [file normalize $base_folder]} {
+        error "eco: $eco_dir is the base flow's folder, choose another"
+    }
+}
+set report_dir $eco_dir/reports
+file mkdir $eco_dir $report_dir
+
+# ------------------------------------------------------------------------------
+# Session opening
+# ------------------------------------------------------------------------------
+
+# DB with its wires extracted at every corner (PARASITICS_CORNER.spef) and
+# the revision's constraints, which set 60 ps of hold uncertainty and the
+# 0.9 ns transition limit. The SDC is read on the extracted wires, which set
+# the mean clock arrival at the ports.
+proc eco_open {db parasitics} {
+    global dont_use tie_master tie_padding_sites min_routing_layer max_routing_layer min_clock_layer func_sdc
+    uplevel #0 source flow/libraries.tcl
+    read_db $db
+
+    # The resizer asks for the estimate's wire values even when it only sizes
+    uplevel #0 source flow/wire_rc.tcl
+
+    set_dont_use $dont_use
+    set_placement_padding -masters $tie_master -left $tie_padding_sites -right $tie_padding_sites
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+    corner_parasitics $db $parasitics
+    read_corner_parasitics $parasitics
+
+    set ::env(REVISION)    eco
+    set ::clock_tree_built 1
+    uplevel #0 [list read_sdc $func_sdc]
+}
+
+# ------------------------------------------------------------------------------
+# Nets to route again
+# ------------------------------------------------------------------------------
+
+# Cells that the round added, resized, moved or turned, as a dict keyed by name
+proc eco_changed_cells {} {
+    global round_cells
+    set cells [dict create]
+    dict for {name state} [cell_states [ord::get_db_block]] {
+        if {![dict exists $round_cells $name] || [dict get $round_cells $name] ne $state} {
+            dict set cells $name 1
+        }
+    }
+    return $cells
+}
+
+# A kept met1 wire or via over a changed cell's pins or its met1 obstruction,
+# closer than met1's spacing, takes the room that the router needs to reach
+# those pins. Such nets are routed again with the changed ones. Returns a
+# dict of net names, each with the cell it crosses.
+set eco_access_layer   met1
+set eco_access_spacing 0.14
+
+proc eco_overlap_nets {cells} {
+    global eco_access_layer eco_access_spacing
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set bloat [expr {round($eco_access_spacing * $dbu)}]
+
+    # Pins and obstructions of the cells, binned by 10 um squares
+    set bin_size [expr {10 * $dbu}]
+    set bins [dict create]
+    dict for {name flag} $cells {
+        set inst  [$block findInst $name]
+        set boxes {}
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+                set box [$iterm getBBox]
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        # Obstructions are in the master's frame; cells stand in rows as R0 or MX
+        set master [$inst getMaster]
+        set outline [$inst getBBox]
+        foreach obstruction [$master getObstructions] {
+            if {[[$obstruction getTechLayer] getName] ne $eco_access_layer} {
+                continue
+            }
+            set x0 [expr {[$outline xMin] + [$obstruction xMin]}]
+            set x1 [expr {[$outline xMin] + [$obstruction xMax]}]
+            switch -- [$inst getOrient] {
+                R0 {
+                    set y0 [expr {[$outline yMin] + [$obstruction yMin]}]
+                    set y1 [expr {[$outline yMin] + [$obstruction yMax]}]
+                }
+                MX {
+                    set y0 [expr {[$outline yMax] - [$obstruction yMax]}]
+                    set y1 [expr {[$outline yMax] - [$obstruction yMin]}]
+                }
+                default {
+                    error "eco: $name stands as [$inst getOrient], not R0 or MX"
+                }
+            }
+            lappend boxes [list $x0 $y0 $x1 $y1]
+        }
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            set entry [list [expr {$x0 - $bloat}] [expr {$y0 - $bloat}] [expr {$x1 + $bloat}] [expr {$y1 + $bloat}] $name]
+            for {set x [expr {[lindex $entry 0] / $bin_size}]} {$x <= [lindex $entry 2] / $bin_size} {incr x} {
+                for {set y [expr {[lindex $entry 1] / $bin_size}]} {$y <= [lindex $entry 3] / $bin_size} {incr y} {
+                    dict lappend bins $x,$y $entry
+                }
+            }
+        }
+    }
+
+    set found    [dict create]
+    set iterator [odb::dbWirePathItr]
+    set path     [odb::dbWirePath]
+    set item     [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net isSpecial] || $wire eq "NULL"} {
+            continue
+        }
+        set name [$net getName]
+        $iterator begin $wire
+        while {[$iterator getNextPath $path]} {
+            while {[$iterator getNextShape $item]} {
+                set shape [$item cget -shape]
+                if {[$shape isVia]} {
+                    set via    [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getBlockVia]
+                    }
+                    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                } else {
+                    set layers [list [[$shape getTechLayer] getName]]
+                }
+                if {$eco_access_layer ni $layers} {
+                    continue
+                }
+                set x0 [$shape xMin]
+                set y0 [$shape yMin]
+                set x1 [$shape xMax]
+                set y1 [$shape yMax]
+                for {set x [expr {$x0 / $bin_size}]} {$x <= $x1 / $bin_size} {incr x} {
+                    for {set y [expr {$y0 / $bin_size}]} {$y <= $y1 / $bin_size} {incr y} {
+                        if {![dict exists $bins $x,$y]} {
+                            continue
+                        }
+                        foreach entry [dict get $bins $x,$y] {
+                            lassign $entry bx0 by0 bx1 by1 cell
+                            if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+                                dict set found $name $cell
+                            }
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# The changed nets and the kept signal nets over changed cells lose their
+# wires, and the changed nets get new global routes. Clock nets keep their
+# wires, since only their cells and sinks are compared after the ECO: a
+# clock net among the changed nets is an error, and one over a changed cell
+# is reported and kept.
+proc eco_reroute {clock_names congestion_report} {
+    global round_stage round_rerouted eco_rerouted_cells
+    set changed [round_changed_nets]
+    foreach name [dict keys $changed] {
+        if {[dict exists $clock_names $name]} {
+            error "$round_stage: clock net $name changed"
+        }
+    }
+
+    set cells [eco_changed_cells]
+    set eco_rerouted_cells $cells
+    puts "report: $round_stage cells added, resized, moved or turned [dict size $cells], nets on them or with changed pins [dict size $changed]"
+
+    set overlap   [eco_overlap_nets $cells]
+    set added     0
+    set clock_hit {}
+    dict for {name cell} $overlap {
+        if {[dict exists $changed $name]} {
+            continue
+        }
+        if {[dict exists $clock_names $name]} {
+            lappend clock_hit "$name ($cell)"
+            continue
+        }
+        dict set changed $name 1
+        incr added
+    }
+    puts "report: $round_stage kept nets over changed cells routed again $added"
+    puts "report: $round_stage clock nets over changed cells, kept [llength $clock_hit]: $clock_hit"
+
+    eco_release $changed
+    puts "report: $round_stage nets without wires before the global route $round_rerouted"
+
+    # No overflow allowed here: with -allow_congestion the detailed router
+    # refused the guides (DRT-0352, run route-5)
+    global_route -end_incremental -congestion_report_file $congestion_report
+}
+
+# Nets that the antenna repair on the global routes gave a diode lose their
+# wires too, and so do the kept signal nets over the new diodes
+proc eco_release_diode_nets {clock_names} {
+    global round_stage eco_rerouted_cells
+    set release [round_changed_nets]
+    set diodes  [dict create]
+    dict for {name flag} [eco_changed_cells] {
+        if {![dict exists $eco_rerouted_cells $name]} {
+            dict set diodes $name 1
+        }
+    }
+    dict for {name cell} [eco_overlap_nets $diodes] {
+        if {![dict exists $clock_names $name]} {
+            dict set release $name 1
+        }
+    }
+    puts "report: $round_stage new diodes [dict size $diodes], nets on them or over them that still had wires [eco_release $release]"
+}
+
+# Wires off the nets of NAMES (a dict keyed by name). Every net that the
+# round routes again is kept in eco_rerouted_nets, and round_rerouted counts
+# them. Returns how many nets lost wires here.
+set eco_rerouted_nets [dict create]
+
+proc eco_release {names} {
+    global eco_rerouted_nets round_rerouted
+    set block    [ord::get_db_block]
+    set released 0
+    foreach name [dict keys $names] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr released
+        }
+        dict set eco_rerouted_nets $name 1
+    }
+    set round_rerouted [dict size $eco_rerouted_nets]
+    return $released
+}
+
+# The round's state for its route sessions, with the names of the nets that
+# it routes again
+proc eco_save_state {file} {
+    global eco_rerouted_nets
+    round_save_state $file
+    set channel [open $file a]
+    puts $channel [list set ::eco_rerouted_nets $eco_rerouted_nets]
+    close $channel
+}
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+# Clock nets of the session's constraints, as a dict keyed by name
+proc eco_clock_names {} {
+    set names [dict create]
+    foreach net [sta::find_all_clk_nets] {
+        dict set names [$net getName] 1
+    }
+    return $names
+}
+
+# Each detailed route runs in a session of its own (flow/eco_route.tcl) on
+# the database that the last one wrote, with the nets of HELD (clock nets)
+# held as fixed shapes, so that the router neither rips them up nor needs
+# their pins' access points. The router otherwise reroutes clock leaf nets
+# beside a change and stopped there with DRT-1231 (run route-6). A session
+# that meets DRT-1231 takes the wires off the named pins' nets and off the
+# signal nets over their cells, and one that adds diodes releases their
+# nets; the next session routes them.
+set eco_access_rounds_limit 3
+
+proc eco_route {db_in db_out held report_prefix maze_log} {
+    global round_stage threads eco_access_rounds_limit
+    set state ${report_prefix}_state.tcl
+    eco_save_state $state
+    set held_file ${report_prefix}_held.txt
+    set channel [open $held_file w]
+    puts $channel $held
+    close $channel
+    file delete {*}[glob -nocomplain ${report_prefix}_drc.rpt*] ${report_prefix}_antenna_rounds.txt
+
+    set access_rounds 0
+    set db $db_in
+    for {set session 1} {1} {incr session} {
+        set next [file rootname $db_out]_session$session.odb
+        set log  ${report_prefix}_route$session.log
+        set start [clock seconds]
+        set ::env(ROUND_STATE)   $state
+        set ::env(ROUND_DB)      $db
+        set ::env(ROUND_NEXT_DB) $next
+        set ::env(ROUND_OUT_DB)  $db_out
+        set ::env(ROUND_REPORT)  $report_prefix
+        set ::env(ROUND_MAZE)    $maze_log
+        set ::env(ECO_HELD_NETS) $held_file
+        set status [catch {exec openroad -no_init -exit -threads $threads flow/eco_route.tcl >& $log} message options]
+        foreach name {ROUND_STATE ROUND_DB ROUND_NEXT_DB ROUND_OUT_DB ROUND_REPORT ROUND_MAZE ECO_HELD_NETS} {
+            unset ::env($name)
+        }
+        set code 0
+        if {$status} {
+            lassign [dict get $options -errorcode] kind pid child_code
+            if {$kind ne "CHILDSTATUS"} {
+                error "$round_stage: route session $session did not run ($message)"
+            }
+            set code $child_code
+        }
+        if {![catch {exec grep {^report:} $log} lines]} {
+            puts $lines
+        }
+        puts [format "report: %s route session %d ended with code %d after %d s" \
+            $round_stage $session $code [expr {[clock seconds] - $start}]]
+        switch -- $code {
+            0 {
+                return
+            }
+            3 {
+                if {[incr access_rounds] > $eco_access_rounds_limit} {
+                    error "$round_stage: DRT-1231 in $access_rounds routes, see $log"
+                }
+            }
+            4 {
+            }
+            default {
+                error "$round_stage: route session $session failed with code $code, see $log"
+            }
+        }
+        set db $next
+    }
+}

@@ -1,0 +1,172 @@
+# ------------------------------------------------------------------------------
+# eco_route.tcl    One detailed route of the ECO, clock nets held
+# ------------------------------------------------------------------------------
+
+# Started by eco_route (flow/eco_common.tcl), which sets:
+#   ROUND_STATE     the round's snapshot (round_save_state)
+#   ROUND_DB        database to route
+#   ROUND_NEXT_DB   database for the next session (exit codes 3 and 4)
+#   ROUND_OUT_DB    the round's result, routed and filled (exit code 0)
+#   ROUND_REPORT    prefix of the router's marker and antenna reports
+#   ROUND_MAZE      the router's maze log
+#   ECO_HELD_NETS   file with the names of the nets to hold
+# Exit codes: 0 routed and filled, 3 stopped at DRT-1231 with the named
+# pins' nets released, 4 diodes added and their nets released. The state
+# file is written again with the nets released here.
+
+source flow/eco_common.tcl
+
+foreach name {ROUND_STATE ROUND_DB ROUND_NEXT_DB ROUND_OUT_DB ROUND_REPORT ROUND_MAZE ECO_HELD_NETS} {
+    if {![info exists ::env($name)]} {
+        error "eco_route: $name is not set"
+    }
+}
+
+source flow/libraries.tcl
+read_db $::env(ROUND_DB)
+round_load_state $::env(ROUND_STATE)
+
+set_placement_padding -masters $tie_master -left $tie_padding_sites -right $tie_padding_sites
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+set block  [ord::get_db_block]
+set prefix $::env(ROUND_REPORT)
+
+set channel [open $::env(ECO_HELD_NETS)]
+set held_names [read -nonewline $channel]
+close $channel
+set held_set [dict create]
+foreach name $held_names {
+    dict set held_set $name 1
+}
+
+# ------------------------------------------------------------------------------
+# Route
+# ------------------------------------------------------------------------------
+
+# The held nets are fixed shapes for this one route and come back as they
+# were before anything else reads the database
+set held [hold_nets $held_names]
+
+set start [clock seconds]
+set failed [catch {tee -variable output [list detailed_route \
+    -output_drc           ${prefix}_drc.rpt \
+    -output_maze          $::env(ROUND_MAZE) \
+    -drc_report_iter_step 5 \
+    -droute_end_iter      30 \
+    -verbose              1]} message]
+restore_held_nets $held
+
+if {$failed} {
+    if {![string match *DRT-1231* $message]} {
+        error $message
+    }
+
+    # Pins without access point: their nets and the kept signal nets over
+    # their cells lose their wires, and the next session routes them from
+    # their guides
+    set release [dict create]
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+        set pin   [string map {\\ {}} $pin]
+        set split [string last / $pin]
+        set inst  [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} {
+            error "$round_stage: no cell for pin $pin"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+        if {$net eq "NULL"} {
+            error "$round_stage: pin $pin has no net"
+        }
+        if {[dict exists $held_set [$net getName]]} {
+            error "$round_stage: held net [$net getName] has no access point at $pin"
+        }
+        set kind [expr {[dict exists $round_cells [$inst getName]] ? "kept" : "new"}]
+        set over {}
+        dict for {name cell} [eco_overlap_nets [dict create [$inst getName] 1]] {
+            if {![dict exists $held_set $name] && $name ne [$net getName]} {
+                lappend over $name
+                dict set release $name 1
+            }
+        }
+        dict set release [$net getName] 1
+        puts "report: $round_stage $pin ($kind [[$inst getMaster] getName]) has no access point, [$net getName] and the nets over the cell routed again: $over"
+    }
+    if {[eco_release $release] == 0} {
+        error "$round_stage: DRT-1231 on no routed net: $message"
+    }
+    eco_save_state $::env(ROUND_STATE)
+    write_db $::env(ROUND_NEXT_DB)
+    exit 3
+}
+puts [format "report: %s detailed route took %d s" $round_stage [expr {[clock seconds] - $start}]]
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# Rerouted long nets can break the antenna rule again. A diode round
+# releases the nets of its diodes, and the next session routes them.
+set rounds_file ${prefix}_antenna_rounds.txt
+set antenna_rounds 0
+if {[file exists $rounds_file]} {
+    set channel [open $rounds_file]
+    set antenna_rounds [string trim [read $channel]]
+    close $channel
+}
+
+set violations [check_antennas]
+if {$violations > 0 && $antenna_rounds < $antenna_rounds_limit} {
+    set diodes_before [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $diode_master} {
+            dict set diodes_before [$inst getName] 1
+        }
+    }
+    repair_antennas_locked [lock_unchanged] -ratio_margin $antenna_ratio_margin
+
+    set diodes     [dict create]
+    set diode_nets [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $diode_master || [dict exists $diodes_before [$inst getName]]} {
+            continue
+        }
+        dict set diodes [$inst getName] 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                dict set diode_nets [[$iterm getNet] getName] 1
+            }
+        }
+    }
+    set release $diode_nets
+    dict for {name cell} [eco_overlap_nets $diodes] {
+        if {![dict exists $held_set $name]} {
+            dict set release $name 1
+        }
+    }
+    eco_release $release
+    incr antenna_rounds
+    set channel [open $rounds_file w]
+    puts $channel $antenna_rounds
+    close $channel
+    puts "report: $round_stage diode round $antenna_rounds for $violations nets, diodes on [dict size $diode_nets] nets, [dict size $release] nets routed again"
+    eco_save_state $::env(ROUND_STATE)
+    write_db $::env(ROUND_NEXT_DB)
+    exit 4
+}
+
+check_antennas -report_file ${prefix}_antennas.rpt
+puts "report: $round_stage antenna rounds $antenna_rounds, nets over the antenna rule [check_antennas]"
+puts "report: $round_stage DRC markers [marker_count ${prefix}_drc.rpt]"
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+round_fill
+round_report
+
+set channel [open ${prefix}_rerouted_nets.txt w]
+puts $channel [join [lsort [dict keys $eco_rerouted_nets]] \n]
+close $channel
+
+write_db $::env(ROUND_OUT_DB)

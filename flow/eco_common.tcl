@@ -282,13 +282,15 @@ proc eco_clock_names {} {
 }
 
 # Each detailed route runs in a session of its own (flow/eco_route.tcl) on
-# the database that the last one wrote, with the nets of HELD (clock nets)
-# held as fixed shapes, so that the router neither rips them up nor needs
-# their pins' access points. The router otherwise reroutes clock leaf nets
-# beside a change and stopped there with DRT-1231 (run route-6). A session
-# that meets DRT-1231 takes the wires off the named pins' nets and off the
-# signal nets over their cells, and one that adds diodes releases their
-# nets; the next session routes them.
+# the database that the last one wrote, with routed nets held as fixed
+# shapes, so that the router neither rips them up nor needs their pins'
+# access points. The router otherwise reroutes clock leaf nets beside a
+# change and stopped there with DRT-1231 (run route-6). The first route
+# holds every routed net; if it leaves markers, the next holds only the
+# clock nets (HELD), so that the router may move signal wires near them. A
+# session that meets DRT-1231 takes the wires off the named pins' nets and
+# off the signal nets over their cells, and one that adds diodes releases
+# their nets; the next session routes them.
 set eco_access_rounds_limit 3
 
 proc eco_route {db_in db_out held report_prefix maze_log} {
@@ -302,7 +304,8 @@ proc eco_route {db_in db_out held report_prefix maze_log} {
     file delete {*}[glob -nocomplain ${report_prefix}_drc.rpt*] ${report_prefix}_antenna_rounds.txt
 
     set access_rounds 0
-    set db $db_in
+    set hold          all
+    set db            $db_in
     for {set session 1} {1} {incr session} {
         set next [file rootname $db_out]_session$session.odb
         set log  ${report_prefix}_route$session.log
@@ -314,8 +317,9 @@ proc eco_route {db_in db_out held report_prefix maze_log} {
         set ::env(ROUND_REPORT)  $report_prefix
         set ::env(ROUND_MAZE)    $maze_log
         set ::env(ECO_HELD_NETS) $held_file
+        set ::env(ECO_HOLD)      $hold
         set status [catch {exec openroad -no_init -exit -threads $threads flow/eco_route.tcl >& $log} message options]
-        foreach name {ROUND_STATE ROUND_DB ROUND_NEXT_DB ROUND_OUT_DB ROUND_REPORT ROUND_MAZE ECO_HELD_NETS} {
+        foreach name {ROUND_STATE ROUND_DB ROUND_NEXT_DB ROUND_OUT_DB ROUND_REPORT ROUND_MAZE ECO_HELD_NETS ECO_HOLD} {
             unset ::env($name)
         }
         set code 0
@@ -341,6 +345,10 @@ proc eco_route {db_in db_out held report_prefix maze_log} {
                 }
             }
             4 {
+                set hold all
+            }
+            5 {
+                set hold clock
             }
             default {
                 error "$round_stage: route session $session failed with code $code, see $log"

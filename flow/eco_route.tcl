@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# eco_route.tcl    One detailed route of the ECO, clock nets held
+# eco_route.tcl    One detailed route of the ECO over held nets
 # ------------------------------------------------------------------------------
 
 # Started by eco_route (flow/eco_common.tcl), which sets:
@@ -9,14 +9,17 @@
 #   ROUND_OUT_DB    the round's result, routed and filled (exit code 0)
 #   ROUND_REPORT    prefix of the router's marker and antenna reports
 #   ROUND_MAZE      the router's maze log
-#   ECO_HELD_NETS   file with the names of the nets to hold
+#   ECO_HELD_NETS   file with the names of the clock nets, which are held
+#   ECO_HOLD        "all" to hold every routed net, "clock" for the clock
+#                   nets alone
 # Exit codes: 0 routed and filled, 3 stopped at DRT-1231 with the named
-# pins' nets released, 4 diodes added and their nets released. The state
-# file is written again with the nets released here.
+# pins' nets released, 4 diodes added and their nets released, 5 markers
+# left with every net held. The state file is written again with the nets
+# released here.
 
 source flow/eco_common.tcl
 
-foreach name {ROUND_STATE ROUND_DB ROUND_NEXT_DB ROUND_OUT_DB ROUND_REPORT ROUND_MAZE ECO_HELD_NETS} {
+foreach name {ROUND_STATE ROUND_DB ROUND_NEXT_DB ROUND_OUT_DB ROUND_REPORT ROUND_MAZE ECO_HELD_NETS ECO_HOLD} {
     if {![info exists ::env($name)]} {
         error "eco_route: $name is not set"
     }
@@ -35,10 +38,24 @@ set prefix $::env(ROUND_REPORT)
 set channel [open $::env(ECO_HELD_NETS)]
 set held_names [read -nonewline $channel]
 close $channel
+set clock_set [dict create]
+foreach name $held_names {
+    dict set clock_set $name 1
+}
+if {$::env(ECO_HOLD) eq "all"} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $clock_set [$net getName]]} {
+            lappend held_names [$net getName]
+        }
+    }
+} elseif {$::env(ECO_HOLD) ne "clock"} {
+    error "eco_route: ECO_HOLD is all or clock, not $::env(ECO_HOLD)"
+}
 set held_set [dict create]
 foreach name $held_names {
     dict set held_set $name 1
 }
+puts "report: $round_stage route holds $::env(ECO_HOLD) nets, [llength $held_names]"
 
 # ------------------------------------------------------------------------------
 # Route
@@ -77,13 +94,13 @@ if {$failed} {
         if {$net eq "NULL"} {
             error "$round_stage: pin $pin has no net"
         }
-        if {[dict exists $held_set [$net getName]]} {
-            error "$round_stage: held net [$net getName] has no access point at $pin"
+        if {[dict exists $clock_set [$net getName]]} {
+            error "$round_stage: clock net [$net getName] has no access point at $pin"
         }
         set kind [expr {[dict exists $round_cells [$inst getName]] ? "kept" : "new"}]
         set over {}
         dict for {name cell} [eco_overlap_nets [dict create [$inst getName] 1]] {
-            if {![dict exists $held_set $name] && $name ne [$net getName]} {
+            if {![dict exists $clock_set $name] && $name ne [$net getName]} {
                 lappend over $name
                 dict set release $name 1
             }
@@ -98,7 +115,15 @@ if {$failed} {
     write_db $::env(ROUND_NEXT_DB)
     exit 3
 }
-puts [format "report: %s detailed route took %d s" $round_stage [expr {[clock seconds] - $start}]]
+puts [format "report: %s detailed route took %d s, DRC markers %d" $round_stage [expr {[clock seconds] - $start}] \
+    [marker_count ${prefix}_drc.rpt]]
+
+# Markers left with every net held are cleared by a route with only the
+# clock nets held, in which the router may move the signal wires near them
+if {$::env(ECO_HOLD) eq "all" && [marker_count ${prefix}_drc.rpt] > 0} {
+    write_db $::env(ROUND_NEXT_DB)
+    exit 5
+}
 
 # ------------------------------------------------------------------------------
 # Antennas
@@ -139,7 +164,7 @@ if {$violations > 0 && $antenna_rounds < $antenna_rounds_limit} {
     }
     set release $diode_nets
     dict for {name cell} [eco_overlap_nets $diodes] {
-        if {![dict exists $held_set $name]} {
+        if {![dict exists $clock_set $name]} {
             dict set release $name 1
         }
     }

@@ -213,9 +213,34 @@ proc eco_reroute {clock_names congestion_report} {
     eco_release $changed
     puts "report: $round_stage nets without wires before the global route $round_rerouted"
 
+    # The incremental global route takes the wires off every net whose global
+    # route it changes, clock nets included (run eco-5: 1,302 nets, 110 of
+    # them clock nets). The kept wires are detached across it and put back;
+    # round_restore_guides then gives those nets their global routes back.
+    set kept_wires {}
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {![$net isSpecial] && $wire ne "NULL"} {
+            $wire detach
+            lappend kept_wires $net $wire
+        }
+    }
+
     # No overflow allowed here: with -allow_congestion the detailed router
     # refused the guides (DRT-0352, run route-5)
     global_route -end_incremental -congestion_report_file $congestion_report
+
+    foreach {net wire} $kept_wires {
+        if {[$net getWire] ne "NULL"} {
+            error "$round_stage: the global route wired [$net getName]"
+        }
+        $wire attach $net
+    }
+    set unwired 0
+    foreach net [[ord::get_db_block] getNets] {
+        incr unwired [expr {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
+    }
+    puts "report: $round_stage kept wires put back on [expr {[llength $kept_wires] / 2}] nets, nets without wires $unwired"
 }
 
 # Nets that the antenna repair on the global routes gave a diode lose their

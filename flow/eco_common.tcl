@@ -215,14 +215,18 @@ proc eco_reroute {clock_names congestion_report} {
 
     # The incremental global route takes the wires off every net whose global
     # route it changes, clock nets included (run eco-5: 1,302 nets, 110 of
-    # them clock nets). The kept wires are detached across it and put back;
-    # round_restore_guides then gives those nets their global routes back.
-    set kept_wires {}
-    foreach net [[ord::get_db_block] getNets] {
+    # them clock nets). Detached across it, the kept wires made it route
+    # every net again. Each kept wire is copied before it and put back where
+    # it was taken off; round_restore_guides then gives those nets their
+    # global routes back.
+    set block  [ord::get_db_block]
+    set copies {}
+    foreach net [$block getNets] {
         set wire [$net getWire]
         if {![$net isSpecial] && $wire ne "NULL"} {
-            $wire detach
-            lappend kept_wires $net $wire
+            set copy [odb::dbWire_create $block]
+            $copy append $wire
+            lappend copies $net $copy
         }
     }
 
@@ -230,17 +234,24 @@ proc eco_reroute {clock_names congestion_report} {
     # refused the guides (DRT-0352, run route-5)
     global_route -end_incremental -congestion_report_file $congestion_report
 
-    foreach {net wire} $kept_wires {
-        if {[$net getWire] ne "NULL"} {
-            error "$round_stage: the global route wired [$net getName]"
+    # A wire without a net warns when it goes (ODB-0062)
+    suppress_message ODB 62
+    set restored 0
+    foreach {net copy} $copies {
+        if {[$net getWire] eq "NULL"} {
+            set wire [odb::dbWire_create $net]
+            $wire append $copy
+            incr restored
         }
-        $wire attach $net
+        odb::dbWire_destroy $copy
     }
+    unsuppress_message ODB 62
+    puts "report: $round_stage kept wires put back on $restored nets that the global route took them off"
     set unwired 0
     foreach net [[ord::get_db_block] getNets] {
         incr unwired [expr {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
     }
-    puts "report: $round_stage kept wires put back on [expr {[llength $kept_wires] / 2}] nets, nets without wires $unwired"
+    puts "report: $round_stage nets without wires after the global route $unwired"
 }
 
 # Nets that the antenna repair on the global routes gave a diode lose their

@@ -131,3 +131,12 @@ max    = 1200
 [[goal]]
 figure = "cells_moved"
 max    = 400
+
+# Nets whose wires differ from the base's. The ECO stage selects 5,025 nets
+# before routing on the base of run route-9: 2,752 nets on the cells that the
+# repair added, resized or moved, or with changed pins, and 2,273 kept nets
+# whose met1 wires lie over those cells' pins or met1 obstructions. The
+# router may add at most a quarter of that count: 5,025 + 1,256 = 6,281.
+[[goal]]
+figure = "nets_rerouted"
+max    = 6281

@@ -1779,8 +1779,7 @@ rule, so the signed-off trunk has default width and spacing.
 
 The clock trees of run route-9 are those built in run route-8. Their figures
 at the sign-off of run route-9 are given in the following table. The mean
-arrival is the mean clock latency from the clock pin to the registers. The
-record of run route-9 gives no insertion delay or skew by region.
+arrival is the mean clock latency from the clock pin to the registers.
 
 .. list-table::
    :header-rows: 1
@@ -1804,6 +1803,88 @@ record of run route-9 gives no insertion delay or skew by region.
    * - Clock pin transition, tt, worst of 3,687 pins
      - 100.5 ps
      - 150 ps
+
+The insertion delay and skew by region are given in the following table,
+read from route-9's final database, as rebuilt in run eco-5, on the
+parasitics of its sign-off (scripts/clock_regions.tcl). The arrival is taken
+at each clock pin midway between its early and late values, and the skew is
+the largest arrival less the smallest in the region. The band columns are
+four equal parts of the core's width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 35 10 21 21
+
+   * - Clock
+     - Region
+     - Sinks
+     - Mean arrival, ss / tt / ff (ns)
+     - Skew, ss / tt / ff (ns)
+   * - ``clk_core``
+     - West (sample) port registers
+     - 97
+     - 4.349 / 2.449 / 1.625
+     - 0.142 / 0.083 / 0.055
+   * - ``clk_core``
+     - Logic band, x 10 to 802 µm
+     - 1,098
+     - 4.300 / 2.417 / 1.603
+     - 0.376 / 0.214 / 0.138
+   * - ``clk_core``
+     - Logic band, x 802 to 1,594 µm
+     - 1,400
+     - 4.216 / 2.368 / 1.562
+     - 0.553 / 0.297 / 0.203
+   * - ``clk_core``
+     - Logic band, x 1,594 to 2,386 µm
+     - 592
+     - 3.970 / 2.234 / 1.473
+     - 0.449 / 0.262 / 0.184
+   * - ``clk_core``
+     - Logic band, x 2,386 to 3,178 µm
+     - 290
+     - 4.079 / 2.296 / 1.520
+     - 0.364 / 0.208 / 0.150
+   * - ``clk_core``
+     - Registers beside the north SRAM row
+     - 71
+     - 4.183 / 2.355 / 1.559
+     - 0.256 / 0.148 / 0.101
+   * - ``clk_core``
+     - Registers beside the south SRAM row
+     - 58
+     - 4.166 / 2.343 / 1.553
+     - 0.282 / 0.158 / 0.095
+   * - ``clk_core``
+     - North row SRAM clock pins
+     - 8
+     - 4.221 / 2.375 / 1.573
+     - 0.292 / 0.160 / 0.100
+   * - ``clk_core``
+     - South row SRAM clock pins
+     - 8
+     - 4.213 / 2.369 / 1.569
+     - 0.193 / 0.106 / 0.064
+   * - ``clk_core``
+     - All registers
+     - 3,606
+     - 4.193 / 2.357 / 1.558
+     - 0.747 / 0.408 / 0.273
+   * - ``clk_link``
+     - Logic band, x 2,386 to 3,178 µm
+     - 11
+     - 1.442 / 0.816 / 0.550
+     - 0.082 / 0.055 / 0.038
+   * - ``clk_link``
+     - East (command) port registers
+     - 70
+     - 1.349 / 0.764 / 0.518
+     - 0.231 / 0.133 / 0.086
+   * - ``clk_link``
+     - All registers
+     - 81
+     - 1.362 / 0.771 / 0.522
+     - 0.231 / 0.133 / 0.086
 
 13. Outline from the first synthesis
 ====================================

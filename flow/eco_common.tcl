@@ -247,11 +247,17 @@ proc eco_reroute {clock_names congestion_report} {
     }
     unsuppress_message ODB 62
     puts "report: $round_stage kept wires put back on $restored nets that the global route took them off"
-    set unwired 0
-    foreach net [[ord::get_db_block] getNets] {
-        incr unwired [expr {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
+    # Nets that still have no wire are routed again with the released ones
+    global eco_rerouted_nets
+    set unwired [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+            && ![dict exists $eco_rerouted_nets [$net getName]]} {
+            dict set unwired [$net getName] 1
+        }
     }
-    puts "report: $round_stage nets without wires after the global route $unwired"
+    eco_release $unwired
+    puts "report: $round_stage nets without wires after the global route $round_rerouted, not released by the stage [dict size $unwired]: [dict keys $unwired]"
 }
 
 # Nets that the antenna repair on the global routes gave a diode lose their

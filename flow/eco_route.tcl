@@ -35,12 +35,20 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set block  [ord::get_db_block]
 set prefix $::env(ROUND_REPORT)
 
+# A clock net without a wire has a single pin and nothing to hold
 set channel [open $::env(ECO_HELD_NETS)]
-set held_names [read -nonewline $channel]
+set clock_names [read -nonewline $channel]
 close $channel
-set clock_set [dict create]
-foreach name $held_names {
+set clock_set  [dict create]
+set held_names {}
+foreach name $clock_names {
     dict set clock_set $name 1
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        lappend held_names $name
+    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        error "eco_route: clock net $name has no wire"
+    }
 }
 if {$::env(ECO_HOLD) eq "all"} {
     foreach net [$block getNets] {

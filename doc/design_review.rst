@@ -230,3 +230,66 @@ listed here as L1 onwards.
      - The bench (all 14 items), coverage and the mutant draw, unchanged;
        the ``signoff`` ``equiv`` and ``rtl`` checks on run route-8; the two
        registers in route-8's synthesized netlist
+
+Incremental ECO route
+=====================
+
+The plan to route the ECO revision incrementally (release 1.1) was reviewed
+against its budgets and limits before any flow ran. The findings are listed
+here as E1 onwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 31 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - A fixed goal for ``nets_rerouted`` with no basis would pass a route
+       that moved thousands of unchanged nets.
+     - Serious
+     - The goal is the ECO stage's own selection before routing plus a
+       quarter for the router, with its derivation in the ECO revision's
+       limits: 2,752 changed nets (the count of release 1.0's stage,
+       confirmed) and 2,273 kept nets over changed cells, 6,281 in all.
+     - The selection of run eco-5. Sign-off's ``nets_rerouted`` on the new
+       ECO revision and on eco-4 has not been run yet.
+   * - E2
+     - Routes over kept wires met DRT-1231 on unchanged clock leaf buffers
+       in run route-6, with a tenth of this ECO's nets released.
+     - Serious
+     - Every route holds the clock nets as fixed shapes, and the first
+       route of each round holds every routed net, so that the router
+       builds no access point on a held pin. A DRT-1231 retry releases
+       signal nets only, in at most three rounds. The whole-block route of
+       release 1.0 stays the fallback.
+     - The first route sessions of run eco-5, recorded in its record.
+   * - E3
+     - Setup of +0.032 ns is less than the shifts seen between estimate and
+       route, and a retry that reroutes clock leaf nets moves clock
+       arrivals that the frozen check does not see.
+     - Serious
+     - Clock nets keep their wires in every route and are checked opcode
+       for opcode when given back. The fix stage stays after the route.
+     - Open: the comparison of every register's clock arrival at ss and ff
+       with the base (scripts/clock_regions.tcl with a reference) waits for
+       the new ECO revision's final database.
+   * - E4
+     - ``make signoff`` in one piece does not fit a session.
+     - Serious
+     - ``make -j2 signoff`` runs the base's views and sign-off beside the
+       ECO stages, and the ECO's route is incremental.
+     - Run eco-5 (the base's sign-off beside the ECO stage). The one-piece
+       clean run has not been made.
+   * - E5
+     - An edit of flow/round.tcl, flow/round_route.tcl or flow/stage.tcl
+       reruns the base's routing and may change its layout.
+     - Serious
+     - The ECO's routing lives in files of its own (flow/eco_common.tcl,
+       flow/eco_route.tcl, flow/eco_hold.tcl); the base's inputs are
+       unchanged since release 1.0.
+     - Run eco-5's base rebuild, which repeats route-9's stage reports, with
+       the checksums of its final DEF and netlist in its record.

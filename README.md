@@ -205,35 +205,45 @@ Changes since the freeze:
 
 ## Open items
 
-- The post-route repair round routes the whole block again whenever it
-  changes a cell (runs route-5 and route-6, seven attempts, none finished):
-  routes over kept wires met DRT-1231 on unchanged cells' pins there. The
-  ECO stage's round does the same. In run route-9 such a round (2 hold
-  nets and 4 antenna nets) took 81 minutes, 39 of them for the first route,
-  and in run eco-3 the ECO stage's route took 165 minutes. The ECO fix stage
-  (run eco-4) did route 30 nets over the kept wires of every other net
-  without DRT-1231, in two routes of 20 minutes; what made route-6's
-  attempts fail (1,583 nets without wires there) has not been isolated, and
-  the two rounds were left as they are, since they built the signed-off
-  layouts. A round that changes nothing keeps the routes (commit 9a994dc);
-  that path has not yet run.
+- Release 1.1 is not finished. The ECO stage now routes only the nets that
+  its repair changed and the kept signal nets over its cells (commits
+  f19ba96 to ad899d8, record runs/eco-5.rst); every other net keeps the
+  base's wires and global routes, and the clock nets are held as fixed
+  shapes in each route. Run eco-5 found two faults of the new stage on its
+  way (the incremental global route took the wires off 1,302 unchanged nets,
+  110 of them clock nets, and a one-pin clock net has no wire to hold) and
+  had not finished its route, fix stage, final stage and sign-off when the
+  session that ran it ended. The ECO revision of release 1.0 (run eco-4)
+  stays the delivered one. Sign-off's `nets_rerouted` of eco-4, the before
+  value of the new goal, has not been measured: eco-4's layout was not on
+  the machine that ran eco-5, and rebuilding it takes about three and a half
+  hours.
+- The base's post-route repair round still routes the whole block again
+  whenever it changes a cell (81 minutes in route-9, 91 in eco-5's rebuild).
+  Routes over kept wires met DRT-1231 on unchanged cells' pins there (runs
+  route-5 and route-6); the cause was never isolated. The round is an input
+  of the base's stages and stays as it is, so that the base is rebuilt bit
+  for bit.
 - Clock arrival differs by about 0.4 ns between launch and capture on the
   worst array and bicubic paths (route-4: 4.305 against 3.889 ns). Not a
   sign-off limit, but it costs setup.
 - flow/cts.tcl creates the inner-net and far-sink leaf buffers with two
   copies of the same seven lines.
-- flow/eco_fix.tcl opens its session (database, wire values, barred cells,
-  padding, routing layers, extraction at every corner and the revision's
-  constraints) with the same sequence of about 20 lines as flow/eco.tcl.
-  A shared procedure would change flow/eco.tcl, whose route built the
-  signed-off ECO layout and takes about three hours to run again.
-- The whole `make signoff` routes the block three times (the
-  detailed-route stage, the repair round and the ECO stage's round, about
-  73, 78 and 160 minutes), so from an empty build folder it takes about
-  eight hours at 8 threads, longer than one working session. On a clean
-  clone it ran in two parts (runs clean-1 and clean-2): its build folder
-  keeps every finished stage, and the target continues from the first stage
-  whose inputs changed. It has not run in one piece from an empty folder.
+- The ECO's route loop (flow/eco_common.tcl, `eco_route`) repeats about 20
+  lines of the repair round's loop in flow/round.tcl, and
+  flow/eco_route.tcl opens its session with the same 14 lines as
+  flow/round_route.tcl. The round's files are inputs of the base's stages,
+  so a shared procedure there would rerun the base's routing; the ECO keeps
+  its own copies. scripts/clock_regions.tcl opens each corner's session as
+  scripts/eco_census.tcl does (about 8 lines).
+- `make signoff` has not run in one piece from an empty build folder. The
+  base's stages took 259 minutes on the machine of run eco-5 (220 on that
+  of clean-1), and the ECO's stages with a whole-block route about three
+  hours more. With the incremental route and `make -j2 signoff`, which runs
+  the base's views and sign-off beside the ECO stages (seen in eco-5: the
+  base's sign-off gave SIGNOFF PASS with 30 checks passed while the ECO
+  stage ran), the estimate is about five and a half hours. The one-piece
+  run on a clean clone is the next step once the ECO stage has finished.
 - The release runs were made in the working checkout on the same layouts as
   the clean checkout's, and not in the clone, where the lock check has no
   locked limits to compare with (runs/release-1.rst).
@@ -295,8 +305,9 @@ Other targets:
 | `scripts/check_scan_shift.sh DB REPORT` | shift simulation through every chain |
 | `CHECK_DB=DB openroad -exit scripts/check_hold_clock.tcl` | hold-buffer share and macro clock skew |
 | `CENSUS_DB=DB [CENSUS_PARASITICS=FOLDER] openroad -exit scripts/eco_census.tcl` | nets over 0.9 ns and hold endpoints under 20 ps, by mode, corner and region, on per-corner SPEFs |
-| `make eco` | the ECO revision from the base's final database, in build/eco: repair for 60 ps of hold uncertainty and 0.9 ns and the round of flow/round.tcl (flow/eco.tcl), then the in-place fix of the routed database's last misses (flow/eco_fix.tcl: drivers sized for slew and setup, markers' nets routed again), final stage and GDS |
-| `make signoff` | both revisions, their views, both sign-off configurations and the own checks (scripts/signoff.sh) |
+| `make eco` | the ECO revision from the base's final database, in build/eco: repair for 60 ps of hold uncertainty and 0.9 ns, then the route of only the nets that the repair changed and of the kept nets over its cells, over the kept wires of the rest (flow/eco.tcl, flow/eco_common.tcl, one route session each in flow/eco_route.tcl with nets held by flow/eco_hold.tcl), then the in-place fix of the routed database's last misses (flow/eco_fix.tcl: drivers sized for slew and setup, markers' nets routed again), final stage and GDS |
+| `make -j2 signoff` | both revisions, their views, both sign-off configurations and the own checks (scripts/signoff.sh); the base's part (`make signoff-base`) runs beside the ECO stages (`make signoff-eco`) |
+| `CLOCKS_DB=DB CLOCKS_PARASITICS=FOLDER [CLOCKS_REFERENCE=DB CLOCKS_REFERENCE_PARASITICS=FOLDER] openroad -exit scripts/clock_regions.tcl` | clock insertion delay and skew by region at ss, tt and ff, and with a reference layout every sink's arrival compared at ss and ff |
 | `make handoff [REVISION=eco]` | hand-off views of a revision in build/handoff/REVISION: GDS, abstract LEF, Liberty at ss, tt and ff, netlists with and without supply pins, SPEF by corner, SDC by mode |
 | `make early` | `signoff run --early` on the placed database |
 | `signoff run signoff/dibba_fce.toml -j 12` | the whole sign-off on build/dibba_fce's final database and GDS (`-D layout=FOLDER` for a trial layout) |

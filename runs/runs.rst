@@ -399,3 +399,13 @@ for hold, on clk_core. A dash marks a figure that the stage does not produce.
      - 0
      - 0.811 (base), 0.824 (ECO)
      - release-1.rst
+   * - eco-5
+     - ad899d8
+     - Base rebuilt from synthesis (route-9's stage reports, base sign-off SIGNOFF PASS with 30 passed beside the ECO stage); ECO stage with the incremental route: 5,025 nets selected (2,752 changed, 2,273 kept nets over changed cells), 124,458 nets held, first route pass 20,380 violations; route, fix, final stage and ECO sign-off not reached
+     - +0.069 (base)
+     - 0.000
+     - +0.022 (base, flow)
+     - 0
+     - \-
+     - 0.803 (base, flow)
+     - eco-5.rst

@@ -25,6 +25,7 @@ ORFS_REPORTS := build/orfs/reports/sky130hd/dibba_fce/base
 RTL          := $(sort $(wildcard rtl/*.v))
 SRAMS        := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 VIEW_FILES   := $(foreach name,$(SRAMS),$(VIEWS)/$(name).lef $(VIEWS)/$(name)_TT_1p8V_25C.lib)
+SIGNOFF_VIEW_FILES := $(foreach name,$(SRAMS),$(VIEWS)/$(name)_TT_1p8V_25C.signoff.lib)
 
 FLOW_COMMON  := flow/settings.tcl flow/libraries.tcl flow/wire_rc.tcl constraints/func.sdc $(VIEW_FILES)
 
@@ -92,9 +93,9 @@ $(STAMPS)/gds.sum: $(BUILD)/6_final.def FORCE
 # SRAM views
 # ------------------------------------------------------------------------------
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(SIGNOFF_VIEW_FILES)
 
-$(VIEW_FILES) &: $(STAMPS)/views.sum
+$(VIEW_FILES) $(SIGNOFF_VIEW_FILES) &: $(STAMPS)/views.sum
 	scripts/make_views.sh $(VIEWS)
 
 # ------------------------------------------------------------------------------
@@ -353,10 +354,10 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.def $(ECO_BUILD)/klayout.lyt scri
 
 signoff: signoff-base signoff-eco
 
-signoff-base: gds picture
+signoff-base: gds picture $(SIGNOFF_VIEW_FILES)
 	$(MAKE) --no-print-directory handoff REVISION=base
 	scripts/signoff.sh base
 
-signoff-eco: eco
+signoff-eco: eco $(SIGNOFF_VIEW_FILES)
 	$(MAKE) --no-print-directory handoff REVISION=eco
 	scripts/signoff.sh eco

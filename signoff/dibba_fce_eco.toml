@@ -44,14 +44,18 @@ keep  = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 # Macros
 # ------------------------------------------------------------------------------
 
-# Run-time LEF copies with a gate area on every input pin
+# Run-time LEF copies with a gate area on every input pin, and Liberty copies
+# that hold every macro input without a limit of its own to 0.5 ns
+# (specification, section 14.3); the view has only a typical corner
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef  = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib  = { slow = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.signoff.lib", typical = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.signoff.lib", fast = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.signoff.lib" }
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef  = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib  = { slow = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.signoff.lib", typical = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.signoff.lib", fast = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.signoff.lib" }
 
 [[timing.macro_pin]]
 name   = ["u_*.u_sram/addr0*", "u_*.u_sram/addr1*", "u_*.u_sram/wmask0*"]

@@ -548,7 +548,8 @@ Dibba-FCE interface, section 7, and the specification, section 10.3.
    * - ``rst_link_n``
      - Discards the packets accepted before it, leaves the registers unchanged
      - 145 ns
-     - At most 4 ``clk_link`` plus 5 ``clk_core`` periods (142.5 ns)
+     - At most 4 ``clk_link`` plus 5 ``clk_core`` periods (142.5 ns), or at
+       edge 39 of the last transfer's frame if that is later
    * - Both
      - Both effects
      - 145 ns
@@ -563,6 +564,38 @@ for ``smp_ready``. A packet offered from the first cycle after a release is
 accepted at the first edge at which ``smp_ready`` is 1. In ``test_mode`` the
 reset synchronizers are bypassed, the reset pins act directly and these bounds
 do not apply.
+
+4.4 Latency
+-----------
+
+Every reply is written into the command FIFO exactly 46 ``clk_core`` cycles
+after its sample is accepted. It reaches ``cmd_data`` through the FIFO's
+pointer synchronizer and the link-side output register, so its time at the
+port depends on the phase of ``clk_link`` against that write. With
+``cmd_ready`` held at 1, the reply is transferred 50.8 to 54.0 ``clk_core``
+cycles after acceptance (635 to 675 ns at the nominal clocks), and at most 56
+cycles (700 ns) after a late synchronizer resolution (the Dibba-FCE
+interface, section 3.2). The latency is constant at the FIFO write but not at
+the port. With two free-running clocks a few ps away from their nominal
+periods, the phase drifts from sample to sample at the full rate, and the
+command time moves by one ``clk_link`` period (20 ns), or by two after a late
+resolution. The requirement of a constant latency is therefore not met at the
+port.
+
+A chip that fires the laser against a fixed delay from the sample can use
+either of these:
+
+* Derive ``clk_link`` from the source of ``clk_core``, for example both from
+  one 400 MHz clock divided by 8 and by 5, with a fixed phase between the
+  dividers. Forty ``clk_core`` cycles are then exactly 25 ``clk_link`` cycles,
+  every sample meets the same phase, and the port latency repeats exactly
+  (51.95 cycles in the testbench, whose clocks are exactly 80 and 50 MHz). The
+  phase must keep the ``clk_link`` edges clear of the synchronizers' sampling
+  window, and the value depends on it, so it is measured once on the chip.
+* Time-stamp each sample at its acceptance and hold its command at the
+  receiver until a fixed 56 ``clk_core`` cycles (700 ns) after that. The reply
+  carries no tag, but replies return in acceptance order and at most 5
+  packets are outstanding, so a queue of 5 acceptance times is enough.
 
 5. Scan
 =======

@@ -108,15 +108,19 @@ A packet is transferred at a rising edge of ``clk_core`` at which
 that edge, and the engine places no condition on ``smp_valid`` or ``smp_data``
 at other edges. ``smp_ready`` does not depend on ``smp_valid`` within a cycle.
 
-``smp_ready`` is 1 only when all of these hold:
+``smp_ready`` is 1 at every ``clk_core`` edge at which all of these hold:
 
-* Both resets are released and their effects have cleared (section 7).
+* ``rst_core_n`` is released, a falling ``rst_link_n`` has not yet reached the
+  core (section 6.6), and the effects of both resets have cleared (section 7).
 * The frame of the last transfer has reached its cycle 39, so that transfers
-  are at least 40 ``clk_core`` cycles apart.
+  are at least 40 ``clk_core`` cycles apart. A core reset ends the frame, and
+  a link reset alone does not.
 * Fewer than 4 credits are in use, counting the replies held in the
   crossing's four entries and the packets between transfer and their reply
   (section 6.5). The reply on offer in the output register no longer holds a
-  credit.
+  credit. A word's credit is free from the third ``clk_core`` edge after the
+  ``clk_link`` edge at which the word leaves the crossing for the output
+  register, or the fourth after a late synchronizer resolution.
 
 Once 1, ``smp_ready`` stays 1 until a transfer or a reset. It falls after
 every transfer. Every kind of packet takes a full 40-cycle frame and one
@@ -352,10 +356,11 @@ across the crossing, with the 40-cycle interval kept.
 
 ``cmd_valid`` falls at once and stays 0 until the release. ``smp_ready`` falls
 at most 1 ``clk_link`` plus 5 ``clk_core`` periods (82.5 ns) after
-``rst_link_n`` falls. Packets accepted before ``smp_ready`` falls are
-discarded, including those accepted after ``rst_link_n`` fell, and no reply
-appears for them. Registers and SRAM contents are unchanged, so samples
-accepted after the release use the same configuration.
+``rst_link_n`` falls. Until then it may also rise. Packets accepted before
+``smp_ready`` falls are discarded, including those accepted after
+``rst_link_n`` fell, and no reply appears for them. Registers and SRAM
+contents are unchanged, so samples accepted after the release use the same
+configuration.
 
 6.7 A core reset alone
 ----------------------
@@ -398,7 +403,8 @@ processed normally.
      - At most 6 ``clk_core`` periods (75 ns) after ``rst_core_n`` rises
    * - ``rst_link_n`` alone
      - At most 4 ``clk_link`` plus 5 ``clk_core`` periods (142.5 ns) after
-       ``rst_link_n`` rises
+       ``rst_link_n`` rises, or at edge 39 of the last transfer's frame if
+       that is later
    * - Both
      - The later of the two bounds
 

@@ -603,10 +603,11 @@ of a sample is given in the following table.
      - Reply registered into the FIFO
 
 Step 3 of one sample overlaps the first cycles of the next packet.
-``smp_ready`` is high only when the core is out of reset, both sides of the
-crossing are out of reset, the frame of the last acceptance has reached its
-cycle 39 and a credit is free (section 9.2). It rises at edge 39 after an
-acceptance at the earliest, so acceptances are at least 40 cycles apart.
+``smp_ready`` is high at every core edge at which the core is out of reset,
+both sides of the crossing are out of reset, the frame of the last acceptance
+has reached its cycle 39 and a credit is free (section 9.2). It rises at edge
+39 after an acceptance at the earliest, so acceptances are at least 40 cycles
+apart.
 
 7.2 Newton step
 ---------------
@@ -1447,9 +1448,13 @@ The credits in use are the FIFO entries plus the packets in flight between
 acceptance and their FIFO write (0 to 2). ``smp_ready`` needs fewer than 4 in
 use, so the FIFO cannot overflow while ``cmd_ready`` is held low. The word
 in the output register has left the FIFO and holds no credit, so up to 5
-packets can be outstanding at the port. A credit
-returns about 58 core cycles after its acceptance when ``cmd_ready`` is high,
-well inside the 4 · 40 cycles that would make the credits limit the rate.
+packets can be outstanding at the port. A word's credit is free from the
+third core edge after the link edge at which the word leaves the FIFO for the
+output register, or the fourth after a late synchronizer resolution, since
+the read pointer passes its two-flop synchronizer and ``smp_ready`` is
+registered. A credit returns about 58 core cycles after its acceptance when
+``cmd_ready`` is high, well inside the 4 · 40 cycles that would make the
+credits limit the rate.
 
 10. Resets
 ==========
@@ -1503,7 +1508,8 @@ each has its own effect.
      - ``rst_link_n`` alone
    * - ``smp_ready``
      - Low at once, until release
-     - Low from the core edge after ``core_hold`` rises, until release
+     - Low from the core edge after ``core_hold`` rises, until release, and
+       until edge 39 of the last transfer's frame if that is later
    * - Core pipeline and in-flight count
      - Cleared by the synchronous reset
      - Cleared by ``core_hold`` in one core cycle
@@ -1561,9 +1567,11 @@ After its release each reset synchronizer takes 2 or 3 edges of its own clock,
 and the synchronous reset one more. A core release then lowers ``core_hold`` at
 the next core edge. A link release reaches ``core_hold`` through the two-flop
 synchronizer into ``clk_core``. ``smp_ready`` rises at the core edge after
-``core_hold`` falls, and ``link_discard`` falls once the link side no longer
-sees ``core_hold``. The bounds seen at the ports are given in section 7 of
-the Dibba-FCE interface.
+``core_hold`` falls, or at edge 39 of the last transfer's frame if that is
+later. Only the core reset clears the frame counter, so a link reset alone
+leaves the frame of a discarded packet running. ``link_discard`` falls once
+the link side no longer sees ``core_hold``. The bounds seen at the ports are
+given in section 7 of the Dibba-FCE interface.
 
 11. Scan and test
 =================

@@ -118,7 +118,7 @@ figure names the commit and the run that produced it.
 |---|---|---|---|
 | Sample interval | 40 cycles | 40 cycles; the sustained workload run passes on the base's final netlist too | signoff bench, bench_interval_cycles, fe32707; signoff gatesim (final/test=workload), run route-9 |
 | Port latency, largest | 56 cycles | 52.52 cycles (51.95 at nominal clocks) | signoff bench, bench_max_latency_cycles, fe32707 |
-| Core-side latency | constant | edge 46 for every packet | doc/plan.rst section 7, bench latency check |
+| Latency, constant (requirement 3) | constant | miss at the port: 50.8 to 54.0 core cycles with cmd_ready held at 1, at most 56 after a late synchronizer resolution, moving with the phase of clk_link; constant only at the FIFO write, edge 46 for every packet; the bench sees one value (51.95 cycles) only at exactly 80 and 50 MHz; the chip's choices are given in the integration notes, section 4.4 | interface, section 3.2; bench latency check, fe32707 |
 | Command error after three steps | 1 command LSB | 0.31 command LSB | model/sweep.py |
 | Focus error, formed at θ2 | 1 focus LSB | 0.13 focus LSB | model/sweep.py |
 | Bench runs | all pass | 10 of 10 | signoff bench, fe32707; again in run route-9 |

@@ -224,6 +224,9 @@ SRAM words have no defined value until written.
 The registers are 24 bits wide, as listed in the following table. A read
 returns {8'b0, value} in data bits 31:0, and a write ignores data bits 31:24.
 Their meaning and format are given in the Dibba-FCE specification, section 6.
+Commands are defined for d + z from 200 mm to 680 mm, z within ±10 mm and e
+(``SEP``) up to 20 mm, where d is ``DIST`` and z the sample's height. Other
+settings are not supported.
 
 .. list-table::
    :header-rows: 1

@@ -542,11 +542,12 @@ returns them to their reset values.
    * - 0x600
      - ``DIST``
      - 4000000 (500 mm)
-     - d, field distance from the second mirror, position format
+     - d, field distance from the second mirror, position format, with
+       d + z from 200 to 680 mm
    * - 0x601
      - ``SEP``
      - 120000 (15 mm)
-     - e, mirror separation, position format
+     - e, mirror separation, position format, at most 20 mm
    * - 0x602
      - ``INV_X``
      - 243255
@@ -567,6 +568,14 @@ returns them to their reset values.
      - ``ID``
      - 0xFCE001
      - Read only, a write returns an error reply
+
+Commands are defined for d + z from 200 mm to 680 mm, z within ±10 mm and e up
+to 20 mm, with ``INV_X`` and ``INV_Y`` set by the formulas above. Other
+settings are not supported. Above that range the in-step position D11 can
+pass its 26-bit range near the field corners and wrap, from 691.2 mm at
+e = 20 mm, and below it the gain product r12 can wrap, from 185.4 mm at
+e = 0. Such a command can leave the block wrong with neither status bit set.
+The figures are derived in section 15.
 
 7. Schedule and latency
 =======================
@@ -2223,3 +2232,33 @@ The results against their limits are given in the following table.
 Three steps therefore come within one command LSB of the converged result over
 the swept field and z range, and the focus command with its first-order term
 is within one focus LSB of L(θ3).
+
+The supported geometry of section 6 comes from ``model/geometry.py``, run with
+its defaults from the repository root. It finds the range of d + z in which
+no intermediate value can wrap, from the model's own arithmetic at the
+saturated angles: the largest in-step position is D11 at θx = θy = −0.5 rad,
+and the largest gain product is r12 at 0 rad. It then solves the same 41 by
+41 field at the corners of the supported range and beyond it, and counts the
+points whose command or focus value after three steps is more than 1 LSB from
+the model's result with no wrap. The script printed these lines, among
+others.
+
+::
+
+         e    lowest   highest
+         0     185.4     708.7
+        20     175.6     691.2
+    supported d + z 200 to 680 mm, |z| up to 10 mm, e up to 20 mm
+    margin          14.6 mm low at e 0 mm, 11.2 mm high at e 20 mm
+      d+z     d    z    e  wrapped    off  silent   command   focus  region
+      680   670  +10   20        0      0       0     0.188   0.125  supported
+      200   190  +10    0        0      0       0     0.625   0.125  supported
+      696   686  +10   20        1      1       0  2844.250   7.906  outside
+      540   500  +40   15        0      7       0     1.375   0.375  outside
+      910   900  +10   15      784    779      72 14924.312 2097151.906  outside
+    GEOMETRY PASS
+
+Every corner of the supported range passes with no wrap. Outside it, errors
+start at 695.5 mm at e = 20 mm and z = +10 mm, and z beyond ±10 mm breaks the
+1 LSB limit without any wrap. The bounds assume tables with exact secants
+near ±0.5 rad. The 11.2 mm margin covers secants up to about 1.6% larger.

@@ -312,6 +312,7 @@ Other targets:
 | `make early` | `signoff run --early` on the placed database |
 | `signoff run signoff/dibba_fce.toml -j 12` | the whole sign-off on build/dibba_fce's final database and GDS (`-D layout=FOLDER` for a trial layout) |
 | `python3 model/sweep.py` | convergence and focus accuracy over the field |
+| `python3 model/geometry.py` | supported range of d + z, z and e, from wraps and command error |
 | `python3 model/gen_vectors.py` | regenerates tests/cases/*.hex |
 
 build/ holds every generated file. A stage reruns when the content of its

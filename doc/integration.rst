@@ -393,8 +393,10 @@ draws this power. Both the power and the drop rest on the SRAMs' typical model
 ----------
 
 ``clk_core`` and ``clk_link`` are asynchronous to each other, and every
-crossing between them lies inside the block, so the chip needs no phase or
-frequency relation between them. In ``shift`` both clock pins carry the
+crossing between them lies inside the block, so the chip needs no phase
+relation between them. The frequencies at which each clock may run are given
+in the Dibba-FCE interface, section 1, and neither clock may run above its
+nominal frequency. In ``shift`` both clock pins carry the
 25 MHz shift clock. The clocks are given in the following table, where the
 mean arrival is the mean clock latency from the clock pin to the block's
 registers in the sign-off of run route-9, at the slow, typical and fast
@@ -543,27 +545,27 @@ Dibba-FCE interface, section 7, and the specification, section 10.3.
    * - ``rst_core_n``
      - Discards the packets accepted before it, returns registers 0x600 to
        0x605 to their reset values
-     - 145 ns
+     - 6 ``clk_link`` plus 2 ``clk_core`` periods (145 ns)
      - At most 6 ``clk_core`` periods (75 ns)
    * - ``rst_link_n``
      - Discards the packets accepted before it, leaves the registers unchanged
-     - 145 ns
+     - 6 ``clk_link`` plus 2 ``clk_core`` periods (145 ns)
      - At most 4 ``clk_link`` plus 5 ``clk_core`` periods (142.5 ns), or at
        edge 39 of the last transfer's frame if that is later
    * - Both
      - Both effects
-     - 145 ns
+     - 6 ``clk_link`` plus 2 ``clk_core`` periods (145 ns)
      - The later of the two bounds
 
-The minimum length is 6 ``clk_link`` periods plus 2 ``clk_core`` periods at
-the nominal clocks. Both clocks must run while a reset is held, because its
-effect reaches the other domain through synchronizers clocked by them. SRAM
-contents survive both resets. At power-up the chip asserts both resets with the
-clocks running, holds them for at least 145 ns, releases them and then waits
-for ``smp_ready``. A packet offered from the first cycle after a release is
-accepted at the first edge at which ``smp_ready`` is 1. In ``test_mode`` the
-reset synchronizers are bypassed, the reset pins act directly and these bounds
-do not apply.
+The minimum length is 6 ``clk_link`` periods plus 2 ``clk_core`` periods, which
+is 145 ns at the nominal clocks. Both clocks must run while a reset is held,
+because its effect reaches the other domain through synchronizers clocked by
+them. SRAM contents survive both resets. At power-up the chip asserts both
+resets with the clocks running, holds them for at least that length, releases
+them and then waits for ``smp_ready``. A packet offered from the first cycle
+after a release is accepted at the first edge at which ``smp_ready`` is 1. In
+``test_mode`` the reset synchronizers are bypassed, the reset pins act directly
+and these bounds do not apply.
 
 4.4 Latency
 -----------

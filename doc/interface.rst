@@ -97,6 +97,12 @@ following table.
 
 In the functional mode ``scan_en`` and ``test_mode`` are 0.
 
+Each clock may run at any frequency up to its nominal one, with no phase
+relation between them. ``clk_link`` must run at 3 MHz or faster, and
+``clk_core`` at least as fast as ``clk_link``. Bounds given in clock periods
+or edges hold at every such pair of frequencies. Figures in ns, and the
+latency window of section 3.2, hold at the nominal frequencies.
+
 2. Sample stream
 ================
 
@@ -164,6 +170,9 @@ The reply is registered into the crossing exactly 46 ``clk_core`` cycles after
 the transfer edge of its packet. With ``cmd_ready`` held at 1, the reply is
 transferred 50.8 to 54.0 ``clk_core`` cycles after its packet, and never later
 than 56. The figure depends on the phase of ``clk_link`` and is not constant.
+At other frequencies the reply is transferred 3 to 5 ``clk_link`` periods
+after it is registered into the crossing, and one period later after a late
+synchronizer resolution.
 
 4. Registers and address map
 ============================
@@ -352,7 +361,8 @@ With ``cmd_ready`` held at 0, the engine accepts packets until one reply is on
 offer at ``cmd_data`` and 4 more are waiting in the crossing or on their way to
 it, so at most 5 packets are outstanding. ``smp_ready`` then stays 0. Nothing is lost. When ``cmd_ready`` rises, the waiting replies are
 transferred in order, and ``smp_ready`` rises again once a credit has returned
-across the crossing, with the 40-cycle interval kept.
+across the crossing. The 40-cycle interval is kept at every ``clk_link``
+frequency allowed in section 1.
 
 6.6 A link reset alone
 ----------------------
@@ -386,8 +396,8 @@ SRAM contents are kept. ``smp_ready`` rises only after both are released.
 7. Resets
 =========
 
-Each reset must be held low for at least 145 ns, which is 6 ``clk_link``
-periods plus 2 ``clk_core`` periods. The figure is derived in the Dibba-FCE
+Each reset must be held low for at least 6 ``clk_link`` periods plus 2
+``clk_core`` periods, which is 145 ns at the nominal clocks. The figure is derived in the Dibba-FCE
 specification, section 10.3, and holds for either reset alone and for both
 together.
 

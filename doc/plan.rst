@@ -1463,7 +1463,12 @@ output register, or the fourth after a late synchronizer resolution, since
 the read pointer passes its two-flop synchronizer and ``smp_ready`` is
 registered. A credit returns about 58 core cycles after its acceptance when
 ``cmd_ready`` is high, well inside the 4 · 40 cycles that would make the
-credits limit the rate.
+credits limit the rate. With ``cmd_ready`` high the word leaves the FIFO at
+most 4 ``clk_link`` periods after edge 46, counting a late resolution, and its
+credit is free from the fourth core edge after that. The credits therefore
+keep the 40-cycle interval while 4 ``clk_link`` periods are at most 110
+``clk_core`` periods, which is ``clk_link`` at 2.91 MHz or more with
+``clk_core`` at 80 MHz.
 
 10. Resets
 ==========
@@ -1565,7 +1570,8 @@ write pointer change at the last core edge before the hold. For ``rst_link_n``
 the chain is 1 ``clk_link`` period for the synchronous reset, 3 ``clk_core``
 periods for the synchronizer into ``clk_core``, 1 for ``core_hold`` and
 3 ``clk_link`` periods for the last write pointer change, which is 130 ns. The
-minimum length of each reset is therefore 145 ns, alone or together. This also
+minimum length of each reset is therefore 145 ns, alone or together. This
+holds while ``clk_core`` runs at least as fast as ``clk_link``. This also
 spans at least 7 ``clk_link`` and 11 ``clk_core`` edges, more than either reset
 synchronizer needs.
 

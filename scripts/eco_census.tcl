@@ -3,8 +3,9 @@
 # ------------------------------------------------------------------------------
 
 # Counts, on a final database and sign-off's parasitics of each corner, the
-# nets whose transition exceeds the ECO revision's 0.9 ns and the hold
-# endpoints with less than the ECO's extra 20 ps of slack, with the region and
+# nets whose transition exceeds the ECO revision's limits (0.9 ns, and the
+# SRAM view's 0.5 ns on the macro inputs that have no limit of their own) and
+# the hold endpoints with less than the ECO's extra 20 ps of slack, with the region and
 # the place of each. CENSUS_PARASITICS names a folder of per-corner SPEF files,
 # by default the last sign-off run's.
 #
@@ -130,8 +131,9 @@ proc place_of {pin_name} {
 # Transition
 # ------------------------------------------------------------------------------
 
-# The timer lists every pin over a limit; the census lowers the limit to the
-# ECO's and counts the nets of those pins
+# The timer lists every pin over a limit; the census lowers the design's limit
+# to the ECO's and counts the nets of those pins. The view's own pin limits
+# stay, so an SRAM input over 0.5 ns is counted too.
 set_max_transition $slew_limit_ns [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators -digits 3
@@ -174,7 +176,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000000 \
 # Report
 # ------------------------------------------------------------------------------
 
-puts [format "census: %s %s: %d nets over %.1f ns transition (%d pins), %d hold endpoints under %.0f ps" \
+puts [format "census: %s %s: %d nets over %.1f ns transition or a pin's own limit (%d pins), %d hold endpoints under %.0f ps" \
     $mode $corner [dict size $slew_nets] $slew_limit_ns $parsed [llength $hold_ends] [expr {1000 * $hold_limit_ns}]]
 
 set by_region [dict create]

@@ -117,9 +117,13 @@ test or run that covers each.
        Listing the other macro inputs as exceptions would loosen their 0.5 ns
        limit.
      - Minor
-     - Only ``addr`` and ``wmask0`` are listed as macro pins. The flow meets
-       0.5 ns on the others.
-     - ``signoff run --only timing``, ``electrical`` check
+     - Only ``addr`` and ``wmask0`` are listed as macro pins. The view sets
+       0.5 ns on the others only as a default, which the timer applies to
+       outputs alone, so the run-time Liberty copies of the flow and of
+       sign-off give each of them 0.5 ns.
+     - ``electrical`` check of sign-off, which reads its copies; the flow's
+       repair in every stage. Not yet run on a layout with the copies (run
+       route-10 unfinished)
    * - R11
      - The sign-off utilization counts the keep-out as core, so it reads
        about 42% where the plan's definition reads 45%.

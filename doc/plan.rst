@@ -2077,12 +2077,20 @@ The transition limits are given in the following table.
 
 The macro view gives the ``addr`` and ``wmask0`` pins a 0.04 ns limit that no
 cell meets. Only those pins are listed as macro pins and held to the
-constraints' transition limit instead. The other macro inputs keep the view's
-0.5 ns limit, which the flow must meet.
+constraints' transition limit instead. The view gives the other macro inputs
+(``csb0``, ``web0``, ``din0``, ``clk0``, ``csb1`` and ``clk1``) no limit of
+their own, and its default of 0.5 ns applies to output pins only. The
+run-time copies of the view that the flow and sign-off read therefore give
+each of those inputs a limit of 0.5 ns, so that every repair stage and
+sign-off's electrical check hold them to it at every corner.
 
-At the sign-off of run route-9 no pin exceeds its limit. The worst transition
-at the slow corner is 1.118 ns, on ``u_focus_0.u_sram/addr0[5]``, against the
-base limit of 1.2 ns. It rose from 0.991 ns in run route-8 when the repair
+At the sign-off of run route-9 no pin exceeds the limits of that
+configuration, which held the other macro inputs to 1.2 ns. Before its repair
+round, route-9 had 106 of them over 0.5 ns at the slow corner and 24 at the
+typical corner (run route-10), and its final layout has not been measured
+against that limit. The worst transition at the slow corner
+is 1.118 ns, on ``u_focus_0.u_sram/addr0[5]``, against the base limit of
+1.2 ns. It rose from 0.991 ns in run route-8 when the repair
 round of run route-9 routed the whole block again. The nets that exceed the
 ECO limit are counted in section 14.5.
 

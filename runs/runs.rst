@@ -409,3 +409,13 @@ for hold, on clk_core. A dash marks a figure that the stage does not produce.
      - \-
      - 0.803 (base, flow)
      - eco-5.rst
+   * - route-10
+     - 23325ab
+     - Base from synthesis with the SRAM inputs held to 0.5 ns: global route and its repair (0 overflow), detailed route's first route and first diode round; repair round, final stage and sign-off not reached. Route-9 rebuilt beside it: 106 SRAM input pins over 0.5 ns at ss before its repair round
+     - +0.012 (global route)
+     - 0.000
+     - +0.056 (global route)
+     - 0
+     - \-
+     - 0.815 (global route)
+     - route-10.rst

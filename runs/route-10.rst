@@ -1,0 +1,139 @@
+=========================================================
+Run route-10: the base with 0.5 ns on the SRAM inputs
+=========================================================
+
+Route-10 rebuilds the base revision from synthesis with the flow of commit
+23325ab, in which the SRAM inputs that have no limit of their own are held
+to 0.5 ns. Beside it, route-9 was rebuilt from the same synthesis with the
+flow of commit b237545 (the base flow of route-9, unchanged) in a clone of
+the repository, to measure it against the new limit. Both ran at 8 threads
+on one machine from an empty build folder, started together.
+
+The miss
+========
+
+The specification (section 14.3) gives every macro input other than
+``addr`` and ``wmask0`` a transition limit of 0.5 ns in both revisions. The
+kit's SRAM view gives ``csb0``, ``web0``, ``din0``, ``clk0``, ``csb1`` and
+``clk1`` no ``max_transition`` of their own. Their only limit is the
+library's ``default_max_transition : 0.5``, which the timer applies to
+output pins alone. The constraints set only the design-wide limit (1.2 ns in
+the base, 0.9 ns in the ECO revision), so the repair of every stage and
+sign-off's electrical check held these pins to that. Earlier records show
+such pins above 0.5 ns: ``u_focus_1.u_sram/csb1`` at 1.221 ns in route-7,
+and ``u_trig_x.u_sram/din0[15]`` at 3.044 ns at ss in eco-1.
+
+The fix
+=======
+
+scripts/make_views.sh writes two Liberty copies of each SRAM view. Both give
+each input group without a limit of its own ``max_transition : 0.5``. The
+flow's copy also drops the 0.04 ns limit of ``addr`` and ``wmask0`` as
+before; sign-off's copy keeps it, and both sign-off configurations name it
+for every corner under ``[[macro]]``. The script checks every input group of
+each copy and fails on the kit's own view::
+
+    make_views: csb0 has 0 limits (), wanted 0.5
+    make_views: din0 has 0 limits (), wanted 0.5
+    make_views: clk1 has 0 limits (), wanted 0.5
+    ...
+
+With the flow's copy, a one-gate case in ``sta`` (a ``buf_1`` driving every
+input of one macro, ss cells) reports ``csb0``,
+``csb1``, ``web0`` and every ``din0`` bit against 0.50, and ``addr`` against
+the constraints' 1.20. ``signoff run --early`` on route-10's placement and
+the CI steps pass with the new configuration.
+
+Route-9 measured
+================
+
+The clone's synthesis equals route-10's (the same netlist checksum), so the
+new limit changes nothing before placement. The clone's detailed-route
+stage ended after 160 minutes (85 in run eco-5, with the machine to itself).
+Its database before the repair round was measured with the flow's extraction
+at each corner (flow/extract.tcl, written by the repair round's first
+session) and a short query of the slew at every SRAM input, run by hand and
+not kept. The worst pin of each group at the slow corner:
+
+::
+
+    sram_slew: ss_100C_1v60 csb0    worst 0.695 ns at u_xy_00.u_sram/csb0
+    sram_slew: ss_100C_1v60 csb1    worst 0.467 ns at u_focus_0.u_sram/csb1
+    sram_slew: ss_100C_1v60 din0    worst 1.091 ns at u_xy_01.u_sram/din0[26]
+    sram_slew: ss_100C_1v60 web0    worst 0.772 ns at u_focus_0.u_sram/web0
+    sram_slew: ss_100C_1v60 clk0    worst 0.077 ns at u_xy_01.u_sram/clk0
+    sram_slew: ss_100C_1v60 over 0.5 ns by pin: din0 101 csb0 3 web0 2
+
+The pins over 0.5 ns are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Pins over 0.5 ns
+     - Worst
+   * - ss
+     - 106 (101 ``din0``, 3 ``csb0``, 2 ``web0``)
+     - 1.091 ns, ``u_xy_01.u_sram/din0[26]``
+   * - tt
+     - 24 (``din0``)
+     - 0.658 ns
+   * - ff
+     - 0
+     - 0.438 ns
+
+This is route-9's layout before its repair round, which routed the whole
+block again and raised the worst ``addr`` pin from 0.988 to 1.118 ns by
+sign-off. Route-9's final database was not reached in this session: its
+repair round was still running at the stop. The released base therefore
+misses the limit on about a hundred pins at the slow corner, but the exact
+figure on route-9 itself, by sign-off's extraction, is not measured. eco-4
+was not rebuilt.
+
+Route-10
+========
+
+Route-10's placement, scan, clock tree and global route met the same
+targets as route-9's, with different figures since every repair now holds
+the SRAM inputs to 0.5 ns (the slew margin of the stages leaves 0.4 ns):
+
+::
+
+    report: scan cells 127022 area 753698 um2
+    report: cts clk_core slow setup WNS -0.109 ns TNS -0.391 ns (12 failing endpoints)
+    report: groute overflowing routing cells after repair 0
+    report: groute clk_core slow setup WNS 0.012 ns TNS 0.000 ns (0 failing endpoints)
+    report: groute clk_core fast hold worst 0.056 ns TNS 0.000 ns (0 failing endpoints)
+    report: groute cells 129385 area 814566 um2
+
+The stage times are given in the following table, against run eco-5's
+rebuild of route-9, which had the machine to itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Route-10 (min)
+     - eco-5 (min)
+   * - Placement
+     - 31
+     - 28
+   * - Clock tree
+     - 26
+     - 13
+   * - Global route and its repair
+     - 9 and 31
+     - 17 and 15
+   * - Detailed route
+     - not finished (first route 96, diode round 1 56)
+     - 85
+
+The detailed-route stage's first route left 112 antenna nets, and its first
+diode round 14.
+
+Not done
+========
+
+Route-10's repair round, final stage, GDS and sign-off did not run to their
+end in this session, and the ECO revision was not built on it. Route-9's
+final database and eco-4 were not measured against the new limit.

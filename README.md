@@ -20,7 +20,30 @@ corner. Earlier pictures are in runs/.
 
 ## Status
 
-Both revisions are signed off.
+Both revisions of release 1.0 gave SIGNOFF PASS, but under sign-off
+configurations that did not hold the SRAM inputs other than `addr` and
+`wmask0` to the specification's 0.5 ns (section 14.3). The SRAM view sets
+that limit only as a library default, which the timer applies to output
+pins alone, so the flow's repair and sign-off held `csb0`, `web0`, `din0`,
+`clk0`, `csb1` and `clk1` to the constraints' design-wide 1.2 ns in the base
+and 0.9 ns in the ECO revision. Earlier layouts had such pins well above
+0.5 ns: `u_focus_1.u_sram/csb1` at 1.221 ns in run route-7, and
+`u_trig_x.u_sram/din0[15]` at 3.044 ns at ss in run eco-1. Route-9, rebuilt
+for the purpose, had 106 such pins over 0.5 ns at ss before its repair round
+(101 `din0`, 3 `csb0`, 2 `web0`; worst 1.091 ns on
+`u_xy_01.u_sram/din0[26]`, by the flow's extraction), 24 at tt and none at
+ff. Its final layout and eco-4 have not been measured, so neither released
+revision meets the specification's transition limits as far as is known.
+
+Commit 23325ab gives each of those inputs a 0.5 ns limit in the run-time
+Liberty copies that the flow and sign-off read (scripts/make_views.sh), so
+every repair stage and sign-off's electrical check apply it at every
+corner, in both modes and both revisions. Run route-10 rebuilds the base
+from synthesis with it (record runs/route-10.rst). Its sign-off, the ECO
+revision on it and the measurement of route-9 and eco-4 against the new
+limit are open (see Open items).
+
+The figures below are those of release 1.0, under its configuration.
 
 The base revision: the whole `signoff run
 signoff/dibba_fce.toml` on run route-9's layout (commit dceb98a) gave
@@ -146,6 +169,7 @@ figure names the commit and the run that produced it.
 | Setup, every mode and corner, by signoff | 0 ns or better | pass, +0.069 ns at ss in func (smp_valid to u_ingress.inflight[1]) (route-8 without the repair round: +0.058; route-7: -0.200 ns, 11 endpoints) | signoff slack, run route-9 |
 | Hold, every mode and corner, by signoff | 0 ns or better | pass, +0.021 ns at ff in func, +0.030 ns in shift (route-8: +0.020; route-7: -0.003 ns at ff) | signoff slack, run route-9 |
 | Max transition | 1.2 ns | pass, worst 1.118 ns at ss, u_focus_0.u_sram/addr0[5] (route-8: 0.991; route-7: 1 pin over) | signoff electrical, run route-9 |
+| Max transition, SRAM inputs other than addr and wmask0 | 0.5 ns in both revisions | release 1.0's configuration held these pins to 1.2 ns; route-9 before its repair round: 106 pins over at ss, worst 1.091 ns (din0), 24 at tt, 0 at ff, by the flow's extraction (route-7: csb1 at 1.221 ns); route-9's final layout and eco-4 not measured; route-10 not yet at its final stage | signoff electrical with the Liberty copies of commit 23325ab, run route-10 |
 | Max capacitance | Liberty limits | pass, worst u_xy_11.u_sram/dout0[17] 26.75 fF against 27.56 (route-7: 2 pins over) | signoff electrical, run route-9 |
 | Clock port skew, clk_core | 0.5 ns | pass at ss, tt and ff, 0.213 ns at ss | signoff clocks, run route-9 |
 | Clock-pin slew at tt | 150 ps | 100.5 ps, worst of 3,687 pins (route-6: 218 ps on 4) | signoff clocks, run route-9 |
@@ -205,6 +229,31 @@ Changes since the freeze:
 
 ## Open items
 
+- The SRAM inputs other than `addr` and `wmask0` get their 0.5 ns limit
+  only from commit 23325ab on, and neither revision has been signed off
+  with it. Of the layouts of release 1.0, route-9 was rebuilt beside run
+  route-10 and measured only before its repair round (106 pins over at ss);
+  its final layout, which the round routes again, and eco-4, which needs
+  release 1.0's ECO flow on it (about three and a half hours more), have not
+  been measured. Route-10 (record runs/route-10.rst) had not finished its
+  detailed-route stage when the session that ran it stopped; its repair
+  round, final stage and sign-off are next. The ECO revision is then built
+  again on the new base, and both configurations are signed off in full.
+- Requirement 3 asks for a constant latency from sample to command. Only
+  the reply's write into the command FIFO is constant (edge 46); at the
+  port the reply is transferred 50.8 to 54.0 core cycles after acceptance,
+  at most 56, as the phase of `clk_link` drifts (the Dibba-FCE interface,
+  section 3.2). The integration notes, section 4.4, give the chip's two
+  ways to a fixed delay. The RTL is unchanged.
+- The frequency bounds of the interface, section 1 (`clk_link` at 3 MHz or
+  faster, `clk_core` at least as fast as `clk_link`) were derived from the
+  design's cycle counts and checked with a scratch copy of the bench under
+  Verilator that is not kept. The bench itself runs at the nominal clocks
+  and a few link periods near them: its reset deadline and stall watchdog
+  assume those clocks and fail at a slow link. A core clock slower than
+  `clk_link` breaks the minimum reset length for a link reset alone (seen
+  with a 20 ns link and a 60 ns core period), which the interface now
+  excludes.
 - Release 1.1 is not finished. The ECO stage now routes only the nets that
   its repair changed and the kept signal nets over its cells (commits
   f19ba96 to ad899d8, record runs/eco-5.rst); every other net keeps the

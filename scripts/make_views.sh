@@ -23,17 +23,21 @@ out=${1:-build/views}
 macros="sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8"
 input_limit=0.5
 
+# Brace depth after a line, from the depth before it: library 0, cell 1,
+# pin or bus group 2
+depth_function='
+    function depth_after(line,   opened, closed, s) {
+        s = line; opened = gsub(/\{/, "", s)
+        s = line; closed = gsub(/\}/, "", s)
+        return depth + opened - closed
+    }
+'
+
 mkdir -p "$out"
 
 # Liberty copy; $1 source, $2 target, $3 1 to drop the addr and wmask limits
 write_lib() {
-    awk -v drop="$3" -v limit="$input_limit" '
-        # Brace depth before this line: library 0, cell 1, pin or bus group 2
-        function depth_after(line,   opened, closed, s) {
-            s = line; opened = gsub(/\{/, "", s)
-            s = line; closed = gsub(/\}/, "", s)
-            return depth + opened - closed
-        }
+    awk -v drop="$3" -v limit="$input_limit" "$depth_function"'
         function group_start(line) {
             if (depth != 2 || line !~ /^[ \t]*(pin|bus)[ \t]*\(/) return ""
             sub(/^[ \t]*(pin|bus)[ \t]*\(/, "", line); sub(/\).*/, "", line)
@@ -71,12 +75,7 @@ write_lib() {
 # Every input group of a Liberty copy has exactly one max_transition, of
 # $2 ns, except the addr and wmask groups, which have $3 (none: no limit)
 check_lib() {
-    awk -v limit="$2" -v bus_limit="$3" '
-        function depth_after(line,   opened, closed, s) {
-            s = line; opened = gsub(/\{/, "", s)
-            s = line; closed = gsub(/\}/, "", s)
-            return depth + opened - closed
-        }
+    awk -v limit="$2" -v bus_limit="$3" "$depth_function"'
         depth == 2 && /^[ \t]*(pin|bus)[ \t]*\(/ {
             group = $0; sub(/^[ \t]*(pin|bus)[ \t]*\(/, "", group); sub(/\).*/, "", group)
             input[group] = 0; count[group] = 0; value[group] = ""

@@ -2087,8 +2087,10 @@ sign-off's electrical check hold them to it at every corner.
 At the sign-off of run route-9 no pin exceeds the limits of that
 configuration, which held the other macro inputs to 1.2 ns. Before its repair
 round, route-9 had 106 of them over 0.5 ns at the slow corner and 24 at the
-typical corner (run route-10), and its final layout has not been measured
-against that limit. The worst transition at the slow corner
+typical corner, and its final layout has not been measured against that
+limit. Run route-10, built with the limit, has none over 0.5 ns after its
+detailed route (worst 0.402 ns at the slow corner, on ``din0``), and its
+sign-off is open. The worst transition at the slow corner
 is 1.118 ns, on ``u_focus_0.u_sram/addr0[5]``, against the base limit of
 1.2 ns. It rose from 0.991 ns in run route-8 when the repair
 round of run route-9 routed the whole block again. The nets that exceed the

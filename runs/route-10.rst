@@ -125,15 +125,71 @@ rebuild of route-9, which had the machine to itself.
      - 9 and 31
      - 17 and 15
    * - Detailed route
-     - not finished (first route 96, diode round 1 56)
+     - 196 (first route 96, diode rounds 56 and 42)
      - 85
 
-The detailed-route stage's first route left 112 antenna nets, and its first
-diode round 14.
+The detailed-route stage ended with no marker and one antenna net, which the
+repair round takes up, as in route-9:
+
+::
+
+    report: route antenna violations after the first route 112
+    report: route antenna violations after diode round 1 14 (route 3372 s)
+    report: route antenna violations after diode round 2 1 (route 2502 s)
+    report: route DRC markers 0
+    report: route clk_core slow setup WNS -0.292 ns TNS -0.467 ns (2 failing endpoints)
+    report: route clk_core fast hold worst -0.135 ns TNS -1.865 ns (36 failing endpoints)
+
+The setup and hold misses are those of the flow's own estimate before the
+repair round, whose purpose they are (route-9's stage ended at -0.198 ns
+setup and -0.120 ns hold). Measured as route-9's was, on the flow's
+extraction of the same database, no SRAM input is over 0.5 ns at any
+corner:
+
+::
+
+    sram_slew: ss_100C_1v60 csb0    worst 0.396 ns at u_xy_00.u_sram/csb0
+    sram_slew: ss_100C_1v60 csb1    worst 0.320 ns at u_trig_x.u_sram/csb1
+    sram_slew: ss_100C_1v60 din0    worst 0.402 ns at u_xy_01.u_sram/din0[27]
+    sram_slew: ss_100C_1v60 web0    worst 0.350 ns at u_focus_1.u_sram/web0
+    sram_slew: ss_100C_1v60 clk0    worst 0.075 ns at u_xy_00.u_sram/clk0
+    sram_slew: ss_100C_1v60 pins 460, pins other than addr and wmask0 over 0.5 ns: 0
+
+The pins over 0.5 ns are compared in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Route-9, pins over
+     - Route-9, worst
+     - Route-10, pins over
+     - Route-10, worst
+   * - ss
+     - 106
+     - 1.091 ns
+     - 0
+     - 0.402 ns
+   * - tt
+     - 24
+     - 0.658 ns
+     - 0
+     - 0.254 ns
+   * - ff
+     - 0
+     - 0.438 ns
+     - 0
+     - 0.178 ns
+
+The worst ``addr`` pin, held to 1.2 ns, is 1.109 ns at ss
+(``u_focus_0.u_sram/addr0[6]``), against route-9's 0.988 ns at the same
+stage.
 
 Not done
 ========
 
-Route-10's repair round, final stage, GDS and sign-off did not run to their
-end in this session, and the ECO revision was not built on it. Route-9's
+Route-10's repair round was running when the session stopped, so its final
+stage, GDS and sign-off were not reached, and the ECO revision was not built
+on it. The repair round routes the whole block again, so the figures above
+may still move; sign-off's electrical check on the final layout decides. Route-9's
 final database and eco-4 were not measured against the new limit.

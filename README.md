@@ -169,7 +169,7 @@ figure names the commit and the run that produced it.
 | Setup, every mode and corner, by signoff | 0 ns or better | pass, +0.069 ns at ss in func (smp_valid to u_ingress.inflight[1]) (route-8 without the repair round: +0.058; route-7: -0.200 ns, 11 endpoints) | signoff slack, run route-9 |
 | Hold, every mode and corner, by signoff | 0 ns or better | pass, +0.021 ns at ff in func, +0.030 ns in shift (route-8: +0.020; route-7: -0.003 ns at ff) | signoff slack, run route-9 |
 | Max transition | 1.2 ns | pass, worst 1.118 ns at ss, u_focus_0.u_sram/addr0[5] (route-8: 0.991; route-7: 1 pin over) | signoff electrical, run route-9 |
-| Max transition, SRAM inputs other than addr and wmask0 | 0.5 ns in both revisions | release 1.0's configuration held these pins to 1.2 ns; route-9 before its repair round: 106 pins over at ss, worst 1.091 ns (din0), 24 at tt, 0 at ff, by the flow's extraction (route-7: csb1 at 1.221 ns); route-9's final layout and eco-4 not measured; route-10 not yet at its final stage | signoff electrical with the Liberty copies of commit 23325ab, run route-10 |
+| Max transition, SRAM inputs other than addr and wmask0 | 0.5 ns in both revisions | release 1.0's configuration held these pins to 1.2 ns; route-9 before its repair round: 106 pins over at ss, worst 1.091 ns (din0), 24 at tt, 0 at ff, by the flow's extraction (route-7: csb1 at 1.221 ns); route-9's final layout and eco-4 not measured; route-10 after detailed route, before its repair round: 0 pins over at every corner, worst 0.402 ns at ss (din0), by the same measure; its final layout not reached | signoff electrical with the Liberty copies of commit 23325ab, run route-10 |
 | Max capacitance | Liberty limits | pass, worst u_xy_11.u_sram/dout0[17] 26.75 fF against 27.56 (route-7: 2 pins over) | signoff electrical, run route-9 |
 | Clock port skew, clk_core | 0.5 ns | pass at ss, tt and ff, 0.213 ns at ss | signoff clocks, run route-9 |
 | Clock-pin slew at tt | 150 ps | 100.5 ps, worst of 3,687 pins (route-6: 218 ps on 4) | signoff clocks, run route-9 |
@@ -235,9 +235,11 @@ Changes since the freeze:
   route-10 and measured only before its repair round (106 pins over at ss);
   its final layout, which the round routes again, and eco-4, which needs
   release 1.0's ECO flow on it (about three and a half hours more), have not
-  been measured. Route-10 (record runs/route-10.rst) had not finished its
-  detailed-route stage when the session that ran it stopped; its repair
-  round, final stage and sign-off are next. The ECO revision is then built
+  been measured. Route-10 (record runs/route-10.rst) has no SRAM input over
+  0.5 ns after its detailed route (worst 0.402 ns at ss), but its repair
+  round, which routes the whole block again, was still running when the
+  session that ran it stopped; the round, the final stage and sign-off are
+  next. The ECO revision is then built
   again on the new base, and both configurations are signed off in full.
 - Requirement 3 asks for a constant latency from sample to command. Only
   the reply's write into the command FIFO is constant (edge 46); at the

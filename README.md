@@ -32,8 +32,8 @@ and 0.9 ns in the ECO revision. Earlier layouts had such pins well above
 for the purpose, had 106 such pins over 0.5 ns at ss before its repair round
 (101 `din0`, 3 `csb0`, 2 `web0`; worst 1.091 ns on
 `u_xy_01.u_sram/din0[26]`, by the flow's extraction), 24 at tt and none at
-ff. Its final layout and eco-4 have not been measured, so neither released
-revision meets the specification's transition limits as far as is known.
+ff. Its final layout and eco-4 have not been measured. Neither released
+revision is therefore shown to meet the specification's transition limits.
 
 Commit 23325ab gives each of those inputs a 0.5 ns limit in the run-time
 Liberty copies that the flow and sign-off read (scripts/make_views.sh), so

@@ -348,7 +348,7 @@ Other targets:
 
 | Target | Result |
 |---|---|
-| `make views` | run-time SRAM views in build/views |
+| `make views` | run-time SRAM views in build/views: the LEF with gate areas, the flow's Liberty and sign-off's Liberty, both with 0.5 ns on the inputs that have no limit of their own |
 | `make synth` | ORFS synthesis, build/dibba_fce/1_synth.v |
 | `make floorplan`, `make power`, `make place` | the project's own stages, one database each |
 | `make check-floorplan` | floorplan and scan rules on the placed database |

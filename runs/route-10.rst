@@ -85,7 +85,7 @@ The pins over 0.5 ns are given in the following table.
 This is route-9's layout before its repair round, which routed the whole
 block again and raised the worst ``addr`` pin from 0.988 to 1.118 ns by
 sign-off. Route-9's final database was not reached in this session: its
-repair round was still running at the stop. The released base therefore
+repair round was stopped with route-10's. The released base therefore
 misses the limit on about a hundred pins at the slow corner, but the exact
 figure on route-9 itself, by sign-off's extraction, is not measured. eco-4
 was not rebuilt.
@@ -188,8 +188,9 @@ stage.
 Not done
 ========
 
-Route-10's repair round was running when the session stopped, so its final
-stage, GDS and sign-off were not reached, and the ECO revision was not built
-on it. The repair round routes the whole block again, so the figures above
+Route-10's repair round was stopped after about 25 minutes, with the clone's,
+since neither could end before the session did (route-9's round took 91
+minutes in eco-5 with the machine to itself). Its final stage, GDS and
+sign-off were not reached, and the ECO revision was not built on it. The repair round routes the whole block again, so the figures above
 may still move; sign-off's electrical check on the final layout decides. Route-9's
 final database and eco-4 were not measured against the new limit.

@@ -188,9 +188,24 @@ stage.
 Not done
 ========
 
-Route-10's repair round was stopped after about 25 minutes, with the clone's,
-since neither could end before the session did (route-9's round took 91
-minutes in eco-5 with the machine to itself). Its final stage, GDS and
-sign-off were not reached, and the ECO revision was not built on it. The repair round routes the whole block again, so the figures above
+The repair round's first session read route-10's routed block on the flow's
+extraction at the three corners. It found no pin over its slew or load
+limit, and a setup miss that its repair estimate closes:
+
+::
+
+    report: route_extracted clk_core slow setup WNS -0.145 ns TNS -0.736 ns (14 failing endpoints)
+    report: route_extracted clk_core fast hold WNS -0.009 ns TNS -0.009 ns (1 failing endpoints)
+    report: route_extracted pins over the slew limit 0
+    report: repair_estimate clk_core slow setup WNS 0.060 ns TNS 0.000 ns (0 failing endpoints)
+
+The clone's round printed route-9's figures (``route_extracted clk_core slow
+setup WNS 0.056 ns``, as in the record of route-9).
+
+Route-10's repair round was stopped 6 minutes in, and the clone's 38
+minutes in, since neither could end before the session did (route-9's round
+took 91 minutes in eco-5 with the machine to itself). Route-10's final
+stage, GDS and sign-off were not reached, and the ECO revision was not built
+on it. The repair round routes the whole block again, so the figures above
 may still move; sign-off's electrical check on the final layout decides. Route-9's
 final database and eco-4 were not measured against the new limit.

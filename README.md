@@ -237,8 +237,8 @@ Changes since the freeze:
   release 1.0's ECO flow on it (about three and a half hours more), have not
   been measured. Route-10 (record runs/route-10.rst) has no SRAM input over
   0.5 ns after its detailed route (worst 0.402 ns at ss), but its repair
-  round, which routes the whole block again, was stopped after about 25
-  minutes, since it could not end before the session did; the round, the
+  round, which routes the whole block again, was stopped 6 minutes in,
+  since it could not end before the session did; the round, the
   final stage and sign-off are next. The ECO revision is then built again on
   the new base, and both configurations are signed off in full.
 - Requirement 3 asks for a constant latency from sample to command. Only

@@ -38,7 +38,7 @@ define openroad_stage
 	{ time $(OPENROAD) $(1) ; } 2>&1 | tee $(LOGS)/$(2).log
 endef
 
-.PHONY: all views synth floorplan power place scan cts route droute repair final gds picture feed-points \
+.PHONY: all views synth floorplan power place scan cts route droute repair fix final gds picture feed-points \
         check-floorplan check-floorplan-broken early FORCE
 
 all: place
@@ -83,8 +83,12 @@ $(STAMPS)/droute.sum: $(BUILD)/5_1_groute.odb FORCE
 $(STAMPS)/repair.sum: $(BUILD)/5_route.odb FORCE
 	@scripts/stamp.sh $@ flow/repair.tcl flow/round.tcl flow/round_route.tcl flow/extract.tcl flow/stage.tcl $(FLOW_COMMON) $(BUILD)/5_route.odb
 
-$(STAMPS)/final.sum: $(BUILD)/5_3_repair.odb FORCE
-	@scripts/stamp.sh $@ flow/final.tcl flow/round.tcl flow/extract.tcl flow/stage.tcl $(FLOW_COMMON) $(BUILD)/5_3_repair.odb
+$(STAMPS)/fix.sum: $(BUILD)/5_3_repair.odb FORCE
+	@scripts/stamp.sh $@ flow/eco_fix.tcl $(ECO_COMMON) $(FLOW_COMMON) $(BUILD)/5_3_repair.odb \
+	    $(REPORTS)/5_3_repair_drc.rpt
+
+$(STAMPS)/final.sum: $(BUILD)/5_4_fix.odb FORCE
+	@scripts/stamp.sh $@ flow/final.tcl flow/round.tcl flow/extract.tcl flow/stage.tcl $(FLOW_COMMON) $(BUILD)/5_4_fix.odb
 
 $(STAMPS)/gds.sum: $(BUILD)/6_final.def FORCE
 	@scripts/stamp.sh $@ scripts/gds_pins.py $(VIEW_FILES) $(BUILD)/6_final.def
@@ -183,6 +187,19 @@ repair: $(BUILD)/5_3_repair.odb
 $(BUILD)/5_3_repair.odb: $(STAMPS)/repair.sum
 	$(call openroad_stage,flow/repair.tcl,5_3_repair)
 	$(call stage_summary,5_3_repair)
+
+# The last misses of the repair round, fixed in place on its routed
+# database by the stage that the ECO revision uses, with the base's
+# constraints (flow/eco_fix.tcl)
+
+fix: $(BUILD)/5_4_fix.odb
+
+$(BUILD)/5_4_fix.odb: $(STAMPS)/fix.sum
+	@mkdir -p $(LOGS) $(REPORTS)
+	{ time FIX_REVISION=base ECO_BUILD_DIR=$(BUILD)/fix FIX_INPUT_DB=$(BUILD)/5_3_repair.odb \
+	    FIX_OUTPUT_DB=$@ FIX_MARKERS=$(REPORTS)/5_3_repair_drc.rpt \
+	    $(OPENROAD) flow/eco_fix.tcl ; } 2>&1 | tee $(LOGS)/5_4_fix.log
+	$(call stage_summary,5_4_fix)
 
 final: $(BUILD)/6_final.odb
 

@@ -27,11 +27,15 @@ file mkdir $eco_dir $report_dir
 # ------------------------------------------------------------------------------
 
 # DB with its wires extracted at every corner (PARASITICS_CORNER.spef) and
-# the revision's constraints, which set 60 ps of hold uncertainty and the
-# 0.9 ns transition limit. The SDC is read on the extracted wires, which set
+# the revision's constraints: the ECO revision's set 60 ps of hold
+# uncertainty and the 0.9 ns transition limit. The base's fix stage sets
+# eco_revision to base. The SDC is read on the extracted wires, which set
 # the mean clock arrival at the ports.
+set eco_revision eco
+
 proc eco_open {db parasitics} {
     global dont_use tie_master tie_padding_sites min_routing_layer max_routing_layer min_clock_layer func_sdc
+    global eco_revision
     uplevel #0 source flow/libraries.tcl
     read_db $db
 
@@ -45,7 +49,7 @@ proc eco_open {db parasitics} {
     corner_parasitics $db $parasitics
     read_corner_parasitics $parasitics
 
-    set ::env(REVISION)    eco
+    set ::env(REVISION)    $eco_revision
     set ::clock_tree_built 1
     uplevel #0 [list read_sdc $func_sdc]
 }

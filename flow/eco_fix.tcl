@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# eco_fix.tcl    Last misses of the ECO revision, fixed in place after routing
+# eco_fix.tcl    Last misses of a revision, fixed in place after routing
 # ------------------------------------------------------------------------------
 
 # The ECO stage's route leaves a few misses that no estimate before routing
@@ -13,21 +13,52 @@
 # Only the resized cells move, and only the nets on their pins and the nets
 # of the markers are routed again, over the kept wires of the rest.
 
+# The base revision's chain runs the same stage on its repair round's
+# result, with the base's constraints (FIX_REVISION=base), in a folder of
+# its own (ECO_BUILD_DIR) and with its databases and marker report named by
+# FIX_INPUT_DB, FIX_OUTPUT_DB and FIX_MARKERS. The defaults are the ECO
+# revision's.
+
 source flow/eco_common.tcl
 
-set routed_db  $eco_dir/6_eco_routed.odb
-set fixed_db   $eco_dir/6_eco_fixed.odb
-set marker_rpt $report_dir/6_eco_drc.rpt
+set fix_revision eco
+if {[info exists ::env(FIX_REVISION)]} {
+    set fix_revision $::env(FIX_REVISION)
+}
+switch -- $fix_revision {
+    eco {
+        set fix_stage  eco_fix
+        set routed_db  $eco_dir/6_eco_routed.odb
+        set fixed_db   $eco_dir/6_eco_fixed.odb
+        set marker_rpt $report_dir/6_eco_drc.rpt
+    }
+    base {
+        set fix_stage fix
+        foreach name {FIX_INPUT_DB FIX_OUTPUT_DB FIX_MARKERS} {
+            if {![info exists ::env($name)]} {
+                error "fix: $name is not set"
+            }
+        }
+        set routed_db  $::env(FIX_INPUT_DB)
+        set fixed_db   $::env(FIX_OUTPUT_DB)
+        set marker_rpt $::env(FIX_MARKERS)
+    }
+    default {
+        error "fix: FIX_REVISION is base or eco, not $fix_revision"
+    }
+}
+set eco_revision $fix_revision
+set fix_prefix   $report_dir/6_$fix_stage
 
 foreach file [list $routed_db $marker_rpt] {
     if {![file exists $file]} {
-        error "eco_fix: $file is missing; the ECO stage writes it"
+        error "$fix_stage: $file is missing; the stage before writes it"
     }
 }
 
 eco_open $routed_db $eco_dir/fix_in
 
-corner_report eco_fix_before
+corner_report ${fix_stage}_before
 
 set block [ord::get_db_block]
 
@@ -109,7 +140,7 @@ proc larger_sizes {master} {
 
 # The round's snapshot is the routed database: fill comes off, and the
 # incremental global route starts
-round_begin eco_fix
+round_begin $fix_stage
 
 set cells_before [dict create]
 foreach inst [$block getInsts] {
@@ -122,11 +153,15 @@ foreach inst [$block getInsts] {
 
 # Drivers of the pins over the reserve at any corner, as a dict of cell
 # names; a pin over the reserve with no sizable driver is an error, since
-# this stage has no other fix for it
-set eco_fix_slew_reserve 0.95
+# this stage has no other fix for it. The ECO revision keeps 5% of its
+# 0.9 ns in reserve. The base's repair round keeps its own reserve before
+# it routes, and its route leaves pins between 95% and 100% of 1.2 ns that
+# no size can serve (route-10: 1.18 ns on the output of an a21oi_4, the
+# family's largest), so its fix stage takes only pins over the limit.
+set eco_fix_slew_reserve [expr {$fix_revision eq "base" ? 1.0 : 0.95}]
 
 proc slow_drivers {report} {
-    global block eco_fix_slew_reserve
+    global block eco_fix_slew_reserve fix_stage
     set_max_transition [expr {$::max_transition * $eco_fix_slew_reserve}] [current_design]
     report_check_types -max_slew -violators > $report
     set_max_transition $::max_transition [current_design]
@@ -137,7 +172,7 @@ proc slow_drivers {report} {
             continue
         }
         if {[string first / $pin] < 0} {
-            error "eco_fix: port $pin is over the reserve; this stage sizes cells only"
+            error "$fix_stage: port $pin is over the reserve; this stage sizes cells only"
         }
         set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
         set driver ""
@@ -147,7 +182,7 @@ proc slow_drivers {report} {
             }
         }
         if {$driver eq "" || ![sizable $driver]} {
-            error "eco_fix: $pin is over the reserve and its net [$net getName] has no driver that may be sized"
+            error "$fix_stage: $pin is over the reserve and its net [$net getName] has no driver that may be sized"
         }
         dict set drivers [$driver getName] $pin
     }
@@ -158,24 +193,24 @@ proc slow_drivers {report} {
 # Each driver takes the next size up until its net is within the reserve
 set resized [dict create]
 set slew_rounds 0
-while {[dict size [set drivers [slow_drivers $report_dir/6_eco_fix_slew$slew_rounds.rpt]]] > 0} {
+while {[dict size [set drivers [slow_drivers ${fix_prefix}_slew$slew_rounds.rpt]]] > 0} {
     incr slew_rounds
     if {$slew_rounds > 4} {
-        error "eco_fix: pins still over the reserve after 4 sizing rounds: [dict values $drivers]"
+        error "$fix_stage: pins still over the reserve after 4 sizing rounds: [dict values $drivers]"
     }
     dict for {name pin} $drivers {
         set inst   [$block findInst $name]
         set master [[$inst getMaster] getName]
         set sizes  [larger_sizes $master]
         if {[llength $sizes] == 0} {
-            error "eco_fix: $name ($master) drives $pin over the reserve and has no larger size"
+            error "$fix_stage: $name ($master) drives $pin over the reserve and has no larger size"
         }
         replace_cell $name [lindex $sizes 0]
         dict set resized $name 1
-        puts "report: eco_fix slew $pin: $name $master -> [lindex $sizes 0]"
+        puts "report: $fix_stage slew $pin: $name $master -> [lindex $sizes 0]"
     }
 }
-puts "report: eco_fix drivers sized for slew [dict size $resized] in $slew_rounds rounds"
+puts "report: $fix_stage drivers sized for slew [dict size $resized] in $slew_rounds rounds"
 
 # ------------------------------------------------------------------------------
 # Setup
@@ -193,16 +228,16 @@ set setup_resized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $cells_before $name]} {
-        error "eco_fix: the setup repair added $name"
+        error "$fix_stage: the setup repair added $name"
     }
     if {[dict get $cells_before $name] ne [[$inst getMaster] getName] && ![dict exists $resized $name]} {
         dict set resized $name 1
         incr setup_resized
     }
 }
-puts "report: eco_fix cells sized for setup $setup_resized"
+puts "report: $fix_stage cells sized for setup $setup_resized"
 
-corner_report eco_fix_sized
+corner_report ${fix_stage}_sized
 
 # ------------------------------------------------------------------------------
 # Router markers
@@ -227,7 +262,7 @@ while {[gets $channel line] >= 0} {
         # The report writes the database's name, escapes included
         set name [string range $source 4 end]
         if {[$block findNet $name] eq "NULL"} {
-            error "eco_fix: marker net $name is not in the database"
+            error "$fix_stage: marker net $name is not in the database"
         }
         if {[dict exists $clock_names $name]} {
             lappend clock $name
@@ -239,25 +274,25 @@ while {[gets $channel line] >= 0} {
         lappend netless [string trim $sources]
     }
     if {[llength $signal] == 0 && [llength $clock] > 0} {
-        error "eco_fix: a marker names only clock nets, which keep their wires: $clock"
+        error "$fix_stage: a marker names only clock nets, which keep their wires: $clock"
     }
     foreach name $signal {
         dict set marker_nets $name 1
     }
 }
 close $channel
-puts "report: eco_fix router markers $markers, nets routed again for them [dict size $marker_nets]: [dict keys $marker_nets]"
+puts "report: $fix_stage router markers $markers, nets routed again for them [dict size $marker_nets]: [dict keys $marker_nets]"
 
 # A marker that names no net (a wire against an obstruction) is beyond this
 # stage: it is counted here and stays for the route and sign-off to report
-puts "report: eco_fix router markers that name no net, left as they are [llength $netless]: $netless"
+puts "report: $fix_stage router markers that name no net, left as they are [llength $netless]: $netless"
 
 # ------------------------------------------------------------------------------
 # Placement and routing of what changed
 # ------------------------------------------------------------------------------
 
 if {[dict size $resized] == 0 && [dict size $marker_nets] == 0} {
-    puts "report: eco_fix nothing to fix, the routed database is kept"
+    puts "report: $fix_stage nothing to fix, the routed database is kept"
     file copy -force $routed_db $fixed_db
     exit 0
 }
@@ -267,7 +302,7 @@ release_held
 # Only the resized cells move; the nets on their pins lose their wires and
 # get new global routes
 round_place
-eco_reroute $clock_names $report_dir/6_eco_fix_congestion.rpt
+eco_reroute $clock_names ${fix_prefix}_congestion.rpt
 
 # The markers' nets lose their wires and keep their global routes
 eco_release $marker_nets
@@ -275,10 +310,10 @@ eco_release $marker_nets
 round_antennas_before_route
 eco_release_diode_nets $clock_names
 round_restore_guides
-write_db $eco_dir/6_eco_fix_groute.odb
+write_db $eco_dir/6_${fix_stage}_groute.odb
 
 # The route session routes the nets without wires over the kept ones
 set step_start [clock seconds]
-eco_route $eco_dir/6_eco_fix_groute.odb $fixed_db [dict keys $clock_names] \
-    $report_dir/6_eco_fix $eco_dir/6_eco_fix_maze.log
-puts [format "report: eco_fix detailed route, antennas and fill took %d s" [expr {[clock seconds] - $step_start}]]
+eco_route $eco_dir/6_${fix_stage}_groute.odb $fixed_db [dict keys $clock_names] \
+    $fix_prefix $eco_dir/6_${fix_stage}_maze.log
+puts [format "report: $fix_stage detailed route, antennas and fill took %d s" [expr {[clock seconds] - $step_start}]]

@@ -8,7 +8,7 @@ source flow/round.tcl
 set_thread_count $threads
 
 # The ECO revision runs this script on its own round's result
-set final_input $build_dir/5_3_repair.odb
+set final_input $build_dir/5_4_fix.odb
 set final_stage final
 if {[info exists ::env(FINAL_INPUT)]} {
     set final_input $::env(FINAL_INPUT)

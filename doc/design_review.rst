@@ -121,9 +121,9 @@ test or run that covers each.
        0.5 ns on the others only as a default, which the timer applies to
        outputs alone, so the run-time Liberty copies of the flow and of
        sign-off give each of them 0.5 ns.
-     - ``electrical`` check of sign-off, which reads its copies, not yet run on
-       a layout built with them; the flow's repair in every stage, which left
-       no such pin over 0.5 ns after run route-10's detailed route
+     - ``electrical`` check of sign-off, which reads its copies: passes on
+       run route-10's base (worst such pin 0.401 ns at ss); the flow's repair
+       in every stage. The ECO revision is not yet built with them
    * - R11
      - The sign-off utilization counts the keep-out as core, so it reads
        about 42% where the plan's definition reads 45%.

@@ -822,12 +822,13 @@ The limits that differ are given in the following table.
 
 Everything else is the same, including setup uncertainty, port budgets, the
 0.5 ns transition limit of the other macro inputs and the 3% IR-drop limit.
-The layouts of release 1.0 (runs route-9 and eco-4) were repaired and signed
-off with those inputs held to the revision's limit of 1.2 or 0.9 ns, not to
-0.5 ns. Before its repair round, route-9 had 106 of them over 0.5 ns at the
-slow corner, and neither final layout has been measured against that limit. The flow and sign-off apply
-0.5 ns to them from run route-10 on, whose base is not yet signed off and
-whose ECO revision is not yet built.
+The base revision of run route-10 was repaired and signed off with those
+inputs held to 0.5 ns (worst 0.401 ns at the slow corner). The layouts of
+release 1.0 (runs route-9 and eco-4) were repaired and signed off with them
+held to the revision's limit of 1.2 or 0.9 ns; before its repair round,
+route-9 had 106 of them over 0.5 ns at the slow corner, and neither final
+layout has been measured against that limit. The ECO revision has not yet
+been built on route-10.
 The clock tree, the macros, the flops and the scan chains are frozen in the
 ECO, and its sign-off holds the ports, pins, pin order, outline, clock tree
 and logic to the base revision's final database. The outline, keep-out,

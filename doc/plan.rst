@@ -2084,17 +2084,20 @@ run-time copies of the view that the flow and sign-off read therefore give
 each of those inputs a limit of 0.5 ns, so that every repair stage and
 sign-off's electrical check hold them to it at every corner.
 
-At the sign-off of run route-9 no pin exceeds the limits of that
-configuration, which held the other macro inputs to 1.2 ns. Before its repair
-round, route-9 had 106 of them over 0.5 ns at the slow corner and 24 at the
-typical corner, and its final layout has not been measured against that
-limit. Run route-10, built with the limit, has none over 0.5 ns after its
-detailed route (worst 0.402 ns at the slow corner, on ``din0``), and its
-sign-off is open. The worst transition at the slow corner
-is 1.118 ns, on ``u_focus_0.u_sram/addr0[5]``, against the base limit of
-1.2 ns. It rose from 0.991 ns in run route-8 when the repair
-round of run route-9 routed the whole block again. The nets that exceed the
-ECO limit are counted in section 14.5.
+The base revision of run route-10 was built and signed off with these
+limits: sign-off's electrical check passes at every corner in both modes,
+and no macro input other than ``addr`` and ``wmask0`` exceeds 0.5 ns (worst
+0.401 ns at the slow corner, on ``din0``, with sign-off's parasitics). The
+worst transition at the slow corner is 1.167 ns by sign-off, on
+``u_focus_0.u_sram/addr0[6]``, against the base limit of 1.2 ns; the
+ECO census reads 1.180 ns on an input of a placement buffer
+(``place53266/A``) with the same parasitics. The layouts of
+release 1.0 (runs route-9 and eco-4) were signed off with the other macro
+inputs held to 1.2 and 0.9 ns; before its repair round, route-9 had 106 of
+them over 0.5 ns at the slow corner and 24 at the typical corner, and
+neither final layout has been measured against that limit. The ECO
+revision has not yet been built on route-10. The nets that exceed the ECO
+limit are counted in section 14.5.
 
 14.4 Logic depth
 ----------------

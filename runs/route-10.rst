@@ -185,12 +185,14 @@ The worst ``addr`` pin, held to 1.2 ns, is 1.109 ns at ss
 (``u_focus_0.u_sram/addr0[6]``), against route-9's 0.988 ns at the same
 stage.
 
-Not done
-========
+Repair round
+============
 
-The repair round's first session read route-10's routed block on the flow's
-extraction at the three corners. It found no pin over its slew or load
-limit, and a setup miss that its repair estimate closes:
+The repair round (flow/repair.tcl, unchanged) ran alone on the machine,
+from the kept detailed-route database, in 157 minutes. Its first session
+read the routed block on the flow's extraction at the three corners and
+found no pin over its slew or load limit and a setup miss that its repair
+estimate closed:
 
 ::
 
@@ -198,14 +200,154 @@ limit, and a setup miss that its repair estimate closes:
     report: route_extracted clk_core fast hold WNS -0.009 ns TNS -0.009 ns (1 failing endpoints)
     report: route_extracted pins over the slew limit 0
     report: repair_estimate clk_core slow setup WNS 0.060 ns TNS 0.000 ns (0 failing endpoints)
+    report: repair nets changed 16, nets over the antenna rule 1
 
-The clone's round printed route-9's figures (``route_extracted clk_core slow
-setup WNS 0.056 ns``, as in the record of route-9).
+It then routed the whole block again (89 minutes), which left 71 nets over
+the antenna rule, and three diode rounds (34, 13 and 10 minutes) brought
+them to none, with no marker:
 
-Route-10's repair round was stopped 6 minutes in, and the clone's 38
-minutes in, since neither could end before the session did (route-9's round
-took 91 minutes in eco-5 with the machine to itself). Route-10's final
-stage, GDS and sign-off were not reached, and the ECO revision was not built
-on it. The repair round routes the whole block again, so the figures above
-may still move; sign-off's electrical check on the final layout decides. Route-9's
-final database and eco-4 were not measured against the new limit.
+::
+
+    report: repair diode round 1 for 71 nets, diodes on 85 nets
+    report: repair diode round 2 for 8 nets, diodes on 9 nets
+    report: repair diode round 3 for 1 nets, diodes on 2 nets
+    report: repair antenna rounds 3, nets over the antenna rule 0
+    report: repair DRC markers 0
+    report: repair cells added 149 (diodes 146), removed 0, resized 3, moved 2
+
+On the routed result, the flow's extraction read setup at -0.008 ns on one
+endpoint at ss, and a sign-off run of the slack check alone (``signoff run
+--only slack``) agreed: -0.008159 ns from ``u_raymodel.op_1[10]`` to
+``u_raymodel.u_unit_0.carry[33]``, the multiply-add array path that was
+also eco-4's worst. A whole sign-off on that layout failed only that check
+and the record check (``excepted_endpoints`` 690 against route-9's 686);
+every other check passed, the electrical check with the 0.5 ns limit on the
+SRAM inputs included.
+
+Fix stage
+=========
+
+The whole-block route moves setup by tens of picoseconds, so a further
+repair round would not have settled the miss. The ECO revision's fix stage
+(flow/eco_fix.tcl), which sizes cells on the routed database and routes
+only the nets on their pins over the kept wires of the rest, now also runs
+in the base's chain after the repair round, with the base's constraints
+(commit 89044ca). Its slew reserve for the base is the limit itself: at
+95% of 1.2 ns it stopped on ``_170842_/Y`` at 1.18 ns, driven by an
+``a21oi_4``, which has no larger size, and the pin is under the limit. The
+stage sized one cell and routed six nets in one held route of under five
+minutes, with no marker and no antenna net:
+
+::
+
+    report: fix cells sized for setup 1
+    report: fix_sized clk_core slow setup WNS 0.033 ns TNS 0.000 ns (0 failing endpoints)
+    report: fix route holds all nets, 129228
+    report: fix DRC markers 0
+    report: fix cells added 0 (diodes 0), removed 0, resized 1, moved 1
+    report: fix nets routed again 6
+
+Final stage
+===========
+
+::
+
+    report: final clk_core slow setup WNS 0.033 ns TNS 0.000 ns (0 failing endpoints)
+    report: final clk_core fast hold worst 0.045 ns TNS 0.000 ns (0 failing endpoints)
+    report: final pins over the slew limit 0
+    report: final cells 129388 area 814611 um2
+    report: final hold buffers 164 area 1642 um2 (0.20% of cell area)
+
+The final DEF and netlist have the following checksums::
+
+    5ceb3d6dc93792cb9a4038207d8692f5  6_final.def
+    21983f4759e32d6907d7fcc3b452cce3  6_final.v
+
+Sign-off
+========
+
+``make gds picture`` and ``make handoff REVISION=base`` wrote the GDS, the
+picture (runs/route-10.png) and the views. The whole ``signoff run
+signoff/dibba_fce.toml -j 12 --record`` passed, with the ECO stage running
+beside it; its last check, the DRC deck, ended 62 minutes after the start::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  drc          3 of 3 items passed, 3707 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dibba_fce: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its main items:
+
+- setup +0.033 ns at ss (``u_raymodel.op_1[10]`` to
+  ``u_raymodel.u_unit_0.sum[26]``), hold +0.045 ns at ff in both modes;
+- slew: 0 pins over at every corner in both modes, worst
+  ``u_focus_0.u_sram/addr0[6]`` at 1.167 ns (at most 1.2); capacitance worst
+  ``u_xy_10.u_sram/dout0[21]`` 25.52 fF (at most 27.56);
+- clock port skew 0.276 ns at ss on ``clk_core``, clock-pin slew 92.8 ps at
+  tt;
+- IR drop 0.363% on VDD and 0.349% on VSS, power 97.97 mW on the workload;
+- 0 antenna nets, 0 shorts, 0 opens, 0 router markers, LVS and the kit's
+  DRC deck clean; equivalence with synthesis and RTL proved (4 of 4,055
+  register next states against the RTL by 64 random runs of 20,000 cycles).
+
+The record check compared nothing in this run, since ``--record`` wrote
+the figures; a whole run without it has not been made on route-10. The run
+before the fix stage, on the layout with -0.008 ns, had failed the record
+check on ``excepted_endpoints`` (690 against route-9's 686).
+
+The same query of every SRAM input as above, on sign-off's parasitics of
+the final layout, found no pin other than ``addr`` and ``wmask0`` over
+0.5 ns at any corner:
+
+::
+
+    sram_slew: ss_100C_1v60 csb0    worst 0.388 ns at u_xy_00.u_sram/csb0
+    sram_slew: ss_100C_1v60 csb1    worst 0.316 ns at u_trig_x.u_sram/csb1
+    sram_slew: ss_100C_1v60 din0    worst 0.401 ns at u_focus_1.u_sram/din0[1]
+    sram_slew: ss_100C_1v60 web0    worst 0.350 ns at u_focus_1.u_sram/web0
+    sram_slew: ss_100C_1v60 clk0    worst 0.076 ns at u_xy_00.u_sram/clk0
+    sram_slew: ss_100C_1v60 clk1    worst 0.080 ns at u_trig_y.u_sram/clk1
+    sram_slew: ss_100C_1v60 pins 460, pins other than addr and wmask0 over 0.5 ns: 0
+
+The worst of them is 0.253 ns at tt and 0.177 ns at ff.
+
+The own checks of scripts/signoff.sh, run by hand after the sign-off with
+the same commands, passed: scan shift through 8 chains, hold buffers 0.20%
+of cell area, all 32 macro clock pin checks within -0.138 to +0.232 ns,
+the four-state check on the final netlist and on the RTL. The ECO census on
+sign-off's parasitics counts 121 nets (451 pins) over 0.9 ns at ss in each
+mode, none at tt or ff, and no hold endpoint under 20 ps (route-9: 132
+nets).
+
+ECO revision on route-10
+========================
+
+``make eco`` started from route-10's final database once the final stage
+had written it, beside the base's sign-off. The stage's repair and
+selection:
+
+::
+
+    report: eco nets over 0.75 ns on the extracted wires 602
+    report: eco nets over the reserve after the repair of the picked nets 16
+    report: eco cells added, resized, moved or turned 1119, nets on them or with changed pins 2399
+    report: eco kept nets over changed cells routed again 2113
+    report: eco nets without wires before the global route 4512
+    report: eco kept wires put back on 1529 nets that the global route took them off
+    report: eco nets without wires after the global route 4513, not released by the stage 1: {u_raymodel.lever_e\[11\]}
+    report: eco route holds all nets, 125333
+
+The held route's violations after each pass were 24,473, 14,064, 12,250,
+3,325, 1,717, 1,222, 938, 764, 679, 598, 350, 288, 238, 189, 172, 148,
+136, 225, 164 and 119 at the twentieth pass of at most thirty, about 60
+minutes into the route, when the session that ran it had to land. The
+route, the clock-only route if markers remain, the fix stage, the final
+stage, the GDS and the ECO sign-off were not reached.
+
+Not done
+========
+
+- The ECO revision on route-10 and its whole sign-off (above).
+- Route-9's final layout and eco-4, measured against the 0.5 ns limit.
+- A whole base sign-off without ``--record``.

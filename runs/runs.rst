@@ -410,12 +410,12 @@ for hold, on clk_core. A dash marks a figure that the stage does not produce.
      - 0.803 (base, flow)
      - eco-5.rst
    * - route-10
-     - 23325ab
-     - Base from synthesis with the SRAM inputs held to 0.5 ns: global route and its repair (0 overflow), detailed route's first route and first diode round; repair round, final stage and sign-off not reached. Route-9 rebuilt beside it: 106 SRAM input pins over 0.5 ns at ss before its repair round
-     - +0.012 (global route)
+     - 23325ab, 89044ca
+     - Base from synthesis with the SRAM inputs held to 0.5 ns; repair round (whole block routed again, three diode rounds) left -0.008 ns setup, cleared by the new fix stage (1 cell sized, 6 nets routed). Sign-off with --record: SIGNOFF PASS, 29 passed; no SRAM input other than addr and wmask0 over 0.5 ns (worst 0.401 ns at ss). Route-9 rebuilt beside it: 106 SRAM input pins over 0.5 ns at ss before its repair round. ECO revision on it started, not finished
+     - +0.033
      - 0.000
-     - +0.056 (global route)
+     - +0.045
      - 0
-     - \-
-     - 0.815 (global route)
+     - 0
+     - 0.823
      - route-10.rst

@@ -8,11 +8,10 @@ the X and Y mirror commands and the focus command on a 50 MHz link. The block
 is hardened flat in sky130hd with eight SRAM macros. The specification is
 doc/plan.rst and the port-level description is doc/interface.rst.
 
-![Routed block, run route-9](runs/route-9.png)
+![Routed block, run route-10](runs/route-10.png)
 
-The picture is the routed block of run route-9 (RTL of commit 826a930, flow
-of commit dceb98a, with the post-route repair round), drawn by
-scripts/layout_image.py: the
+The picture is the routed block of run route-10 (RTL of commit 826a930, flow
+of commit 89044ca), drawn by scripts/layout_image.py: the
 trig, XY and focus SRAM rows in the north and south, the logic band between
 them, the sample port registers at the west edge, the command port registers
 at the east edge north of the keep-out, and the keep-out at the southeast
@@ -20,32 +19,39 @@ corner. Earlier pictures are in runs/.
 
 ## Status
 
-Both revisions of release 1.0 gave SIGNOFF PASS, but under sign-off
-configurations that did not hold the SRAM inputs other than `addr` and
-`wmask0` to the specification's 0.5 ns (section 14.3). The SRAM view sets
-that limit only as a library default, which the timer applies to output
-pins alone, so the flow's repair and sign-off held `csb0`, `web0`, `din0`,
-`clk0`, `csb1` and `clk1` to the constraints' design-wide 1.2 ns in the base
-and 0.9 ns in the ECO revision. Earlier layouts had such pins well above
-0.5 ns: `u_focus_1.u_sram/csb1` at 1.221 ns in run route-7, and
-`u_trig_x.u_sram/din0[15]` at 3.044 ns at ss in run eco-1. Route-9, rebuilt
-for the purpose, had 106 such pins over 0.5 ns at ss before its repair round
-(101 `din0`, 3 `csb0`, 2 `web0`; worst 1.091 ns on
+The base revision is run route-10 (record runs/route-10.rst). It was built
+from synthesis with every SRAM input other than `addr` and `wmask0` held to
+the specification's 0.5 ns (section 14.3) in the run-time Liberty copies
+that the flow and sign-off read (scripts/make_views.sh, commit 23325ab),
+and its repair round's last setup miss (-0.008 ns on one array path) was
+fixed in place on the routed database by the fix stage (commit 89044ca:
+one cell sized, six nets routed again). The whole `signoff run
+signoff/dibba_fce.toml --record` on it gave SIGNOFF PASS with 29 checks passed, in both modes at every corner (the record check wrote runs/signoff.csv and so compared nothing). Setup is
++0.033 ns at ss, hold +0.045 ns at ff, the worst transition 1.167 ns by
+sign-off (1.180 ns by the census) against 1.2, and no SRAM input other than `addr` and `wmask0` is over 0.5 ns at any
+corner (worst 0.401 ns at ss on `din0`). The own checks pass.
+
+The ECO revision is still release 1.0's run eco-4, built on route-9's base
+with the configuration that held those SRAM inputs to 0.9 ns; it is not
+shown to meet 0.5 ns on them, and the ECO revision has not yet been built
+again on route-10 and signed off (see Open items).
+
+Release 1.0's two layouts were signed off under configurations that did
+not hold the SRAM inputs other than `addr` and `wmask0` to 0.5 ns. The SRAM
+view sets that limit only as a library default, which the timer applies to
+output pins alone, so the flow's repair and sign-off held `csb0`, `web0`,
+`din0`, `clk0`, `csb1` and `clk1` to the constraints' design-wide 1.2 ns in
+the base and 0.9 ns in the ECO revision. Layouts of that configuration had
+such pins well above 0.5 ns: `u_focus_1.u_sram/csb1` at 1.221 ns in run
+route-7, and `u_trig_x.u_sram/din0[15]` at 3.044 ns at ss in run eco-1.
+Route-9, rebuilt for the purpose, had 106 such pins over 0.5 ns at ss before
+its repair round (101 `din0`, 3 `csb0`, 2 `web0`; worst 1.091 ns on
 `u_xy_01.u_sram/din0[26]`, by the flow's extraction), 24 at tt and none at
-ff. Its final layout and eco-4 have not been measured. Neither released
-revision is therefore shown to meet the specification's transition limits.
+ff. Its final layout and eco-4 have not been measured. Neither layout of
+release 1.0 is therefore shown to meet the specification's transition
+limits.
 
-Commit 23325ab gives each of those inputs a 0.5 ns limit in the run-time
-Liberty copies that the flow and sign-off read (scripts/make_views.sh), so
-every repair stage and sign-off's electrical check apply it at every
-corner, in both modes and both revisions. Run route-10 rebuilds the base
-from synthesis with it (record runs/route-10.rst). Its sign-off, the ECO
-revision on it and the measurement of route-9 and eco-4 against the new
-limit are open (see Open items).
-
-The figures below are those of release 1.0, under its configuration.
-
-The base revision: the whole `signoff run
+Release 1.0's base revision: the whole `signoff run
 signoff/dibba_fce.toml` on run route-9's layout (commit dceb98a) gave
 SIGNOFF PASS with 30 checks passed, in both modes at every corner (record
 runs/route-9.rst). Setup is +0.069 ns at ss, hold +0.021 ns at ff, the worst
@@ -56,7 +62,7 @@ runs/clean-1.rst) rebuilt the base from synthesis to GDS in 220 minutes,
 bit for bit the layout of route-9 (same final DEF and netlist), and the
 whole base sign-off on that build gave SIGNOFF PASS again.
 
-The ECO revision: the whole `signoff run signoff/dibba_fce_eco.toml` on run
+Release 1.0's ECO revision: the whole `signoff run signoff/dibba_fce_eco.toml` on run
 eco-4's layout gave SIGNOFF PASS with 30 checks passed, in both modes at
 every corner, at the final limits of 60 ps of hold uncertainty and 0.9 ns
 of transition (record runs/eco-4.rst). Eco-4 is the ECO stage of commit
@@ -75,16 +81,17 @@ scripts/layout_image.py as route-9's is: the same floorplan, macros and
 clock tree, with the ECO's buffers and resized cells in the logic band.
 
 Release 1.0 is commit 279c0c9: its design, constraints, flow and sign-off
-configurations built both revisions from a clean checkout, and the
-commits after it add run records and documents only. `make signoff` on a
+configurations built both revisions from a clean checkout, and its ECO
+stage, which routes the whole block again, runs at that commit. `make signoff` on a
 clean clone (run clean-1, then run clean-2, runs/clean-2.rst) rebuilt the
 base bit for bit and the ECO revision with the same final DEF and netlist
 as eco-4, and scripts/signoff.sh gave SIGNOFF PASS for both configurations
 (29 and 30 checks passed, the lock check not applicable in the clone) and
 passed every own check. `signoff run --release` gave SIGNOFF PASS on both
 configurations in the working checkout, where the lock check passes: 30
-checks for the base and 31 for the ECO revision (runs/release-1.rst). The
-figures in the table below are those of the released layouts.
+checks for the base and 31 for the ECO revision (runs/release-1.rst). In
+the table below, the base revision's figures are route-10's and the ECO
+revision's are eco-4's, each naming its run.
 
 The ECO revision took four runs. Runs eco-1 and eco-2 (runs/eco-1.rst,
 runs/eco-2.rst) missed the 0.9 ns transition limit, first through buffers
@@ -150,7 +157,7 @@ figure names the commit and the run that produced it.
 | Control outputs known after reset | no X | pass, RTL and synthesized netlist | scripts/check_four_state.sh |
 | Cells with scan | planned size 107,193 at synthesis (first estimate about 38,000); limit 214,000 | 107,193 after synthesis | run place-2 |
 | Die area | at most 5,681,000 µm² | 3,188.26 x 1,781.60 µm = 5,680,204 µm² | run place-2 |
-| Standard-cell area | 0.45 mm² (plan estimate) | 0.568 mm² after synthesis, 0.811 mm² routed in route-9 and route-8 (0.828 in route-7, 0.863 in route-3); 45.9% utilization as sign-off counts it in route-4 | runs place-2, route-4, route-7, route-8 and route-9 |
+| Standard-cell area | 0.45 mm² (plan estimate) | 0.568 mm² after synthesis, 0.823 mm² routed in route-10 by signoff, 0.811 mm² in route-9 and route-8 (0.828 in route-7, 0.863 in route-3); 45.9% utilization as sign-off counts it in route-4 | runs place-2, route-4, route-7, route-8, route-9 and route-10 |
 | Utilization at the floorplan | 45% | 45.0% (47.0% placed) | scripts/check_floorplan.tcl, run place-2 |
 | Die, 1.8:1 | about 3,045 x 1,691 µm | 3,188.26 x 1,781.60 µm | run place-2 |
 | Placed setup WNS, clk_core, slow corner | -0.625 ns or better | -0.074 ns | run place-2 |
@@ -165,26 +172,26 @@ figure names the commit and the run that produced it.
 | Setup, routed, kit's extraction, clk_core, slow | 0 ns or better | -0.269 ns, 17 endpoints, before the post-route repair; +0.026 ns by the repair's estimate | flow/repair.tcl, run route-5 |
 | Hold, routed, kit's extraction, clk_core | 0 ns or better | +0.260 ss, +0.098 tt, +0.033 ff | flow/repair.tcl, run route-5 |
 | Pins over 1.2 ns, routed, kit's extraction | 0 | 50 before the post-route repair, 10 by its estimate | flow/repair.tcl, run route-5 |
-| Whole sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | signoff run signoff/dibba_fce.toml, run route-9 (commit dceb98a) |
-| Setup, every mode and corner, by signoff | 0 ns or better | pass, +0.069 ns at ss in func (smp_valid to u_ingress.inflight[1]) (route-8 without the repair round: +0.058; route-7: -0.200 ns, 11 endpoints) | signoff slack, run route-9 |
-| Hold, every mode and corner, by signoff | 0 ns or better | pass, +0.021 ns at ff in func, +0.030 ns in shift (route-8: +0.020; route-7: -0.003 ns at ff) | signoff slack, run route-9 |
-| Max transition | 1.2 ns | pass, worst 1.118 ns at ss, u_focus_0.u_sram/addr0[5] (route-8: 0.991; route-7: 1 pin over) | signoff electrical, run route-9 |
-| Max transition, SRAM inputs other than addr and wmask0 | 0.5 ns in both revisions | release 1.0's configuration held these pins to 1.2 ns; route-9 before its repair round: 106 pins over at ss, worst 1.091 ns (din0), 24 at tt, 0 at ff, by the flow's extraction (route-7: csb1 at 1.221 ns); route-9's final layout and eco-4 not measured; route-10 after detailed route, before its repair round: 0 pins over at every corner, worst 0.402 ns at ss (din0), by the same measure; its final layout not reached | signoff electrical with the Liberty copies of commit 23325ab, run route-10 |
-| Max capacitance | Liberty limits | pass, worst u_xy_11.u_sram/dout0[17] 26.75 fF against 27.56 (route-7: 2 pins over) | signoff electrical, run route-9 |
-| Clock port skew, clk_core | 0.5 ns | pass at ss, tt and ff, 0.213 ns at ss | signoff clocks, run route-9 |
-| Clock-pin slew at tt | 150 ps | 100.5 ps, worst of 3,687 pins (route-6: 218 ps on 4) | signoff clocks, run route-9 |
-| Nets over the ECO's 0.9 ns, hold endpoints under 20 ps | for the ECO revision | 132 nets (526 pins) at ss, none at tt or ff; no hold endpoint under 20 ps (worst +21.4 ps at ff); on sign-off's parasitics | scripts/eco_census.tcl, run route-9 |
-| Hold buffers | under 8% of cell area | 0.14% (112 buffers) at the final stage | scripts/check_hold_clock.tcl, run route-9 |
-| Macro clock pins against their registers | within 0.5 ns | pass, all 32 pin checks within -0.056 to +0.153 ns (route-6: two over, +0.648 ns) | scripts/check_hold_clock.tcl, run route-9 |
-| Scan chains | 8, none mixing clocks | 6 x 515 and 1 x 516 on clk_core, 81 on clk_link; shift passes on the final netlist | scripts/check_scan_shift.sh, run route-9 |
+| Whole sign-off, base revision | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; the record check wrote runs/signoff.csv (`--record`) and compared nothing (route-9 in release 1.0: 30 passed) | signoff run signoff/dibba_fce.toml --record, run route-10 (commit 89044ca) |
+| Setup, every mode and corner, by signoff | 0 ns or better | pass, +0.033 ns at ss in func (u_raymodel.op_1[10] to u_raymodel.u_unit_0.sum[26]); -0.008 ns before the fix stage (route-9: +0.069) | signoff slack, run route-10 |
+| Hold, every mode and corner, by signoff | 0 ns or better | pass, +0.045 ns at ff in func and shift (route-9: +0.021) | signoff slack, run route-10 |
+| Max transition | 1.2 ns | pass, worst 1.167 ns at ss, u_focus_0.u_sram/addr0[6], by signoff; 1.180 ns at place53266/A by the census on the same parasitics (route-9: 1.118) | signoff electrical, scripts/eco_census.tcl, run route-10 |
+| Max transition, SRAM inputs other than addr and wmask0 | 0.5 ns in both revisions | base: pass, 0 pins over at every corner; worst 0.401 ns at ss (din0), 0.253 at tt, 0.177 at ff, on sign-off's parasitics. ECO revision: not built with the limit (eco-4 held them to 0.9 ns). Release 1.0: route-9 before its repair round had 106 pins over at ss (worst 1.091 ns, din0), 24 at tt, by the flow's extraction; its final layout and eco-4 not measured | signoff electrical with the Liberty copies of commit 23325ab, run route-10; worst figures by a query of every SRAM input pin run by hand (runs/route-10.rst) |
+| Max capacitance | Liberty limits | pass, worst u_xy_10.u_sram/dout0[21] 25.52 fF against 27.56 | signoff electrical, run route-10 |
+| Clock port skew, clk_core | 0.5 ns | pass at ss, tt and ff, 0.276 ns at ss (route-9: 0.213) | signoff clocks, run route-10 |
+| Clock-pin slew at tt | 150 ps | 92.8 ps, worst of 3,687 pins | signoff clocks, run route-10 |
+| Nets over the ECO's 0.9 ns, hold endpoints under 20 ps | for the ECO revision | 121 nets (451 pins) at ss, none at tt or ff; no hold endpoint under 20 ps; on sign-off's parasitics (route-9: 132 nets) | scripts/eco_census.tcl, run route-10 |
+| Hold buffers | under 8% of cell area | 0.20% (164 buffers) at the final stage | scripts/check_hold_clock.tcl, run route-10 |
+| Macro clock pins against their registers | within 0.5 ns | pass, all 32 pin checks within -0.138 to +0.232 ns | scripts/check_hold_clock.tcl, run route-10 |
+| Scan chains | 8, none mixing clocks | 6 x 515 and 1 x 516 on clk_core, 81 on clk_link; shift passes on the final netlist | scripts/check_scan_shift.sh, run route-10 |
 | Global-route overflow | 0 | 6 cells, 0 after repair | run route-8 |
-| Detailed-route markers | 0 | 0 | router and signoff routing, run route-9 |
-| Static IR drop, fed at the met5 strap ends | 3% per rail | 0.36% (6.5 mV), worst rail | signoff ir, run route-9 |
-| Antenna rule | 0 nets | 0 nets after the repair round's three diode rounds (route-8 without the round: 4; route-6: 108) | signoff antenna, run route-9 |
-| LVS | clean | clean | signoff lvs, run route-9 |
-| DRC by the kit's deck | clean | clean (density not checked) | signoff drc, run route-9 |
-| Gate-level simulation, synthesized and final netlists | all runs pass | pass | signoff gatesim, run route-9 |
-| Equivalence, final netlist against synthesis and RTL | proved | pass (4 of 12,493 compare points by 20,000 random cycles) | signoff equiv and rtl, run route-9 |
+| Detailed-route markers | 0 | 0 | router and signoff routing, run route-10 |
+| Static IR drop, fed at the met5 strap ends | 3% per rail | 0.36% (6.5 mV), worst rail | signoff ir, run route-10 |
+| Antenna rule | 0 nets | 0 nets after the repair round's three diode rounds | signoff antenna, run route-10 |
+| LVS | clean | clean | signoff lvs, run route-10 |
+| DRC by the kit's deck | clean | clean (density not checked) | signoff drc, run route-10 |
+| Gate-level simulation, synthesized and final netlists | all runs pass | pass | signoff gatesim, run route-10 |
+| Equivalence, final netlist against synthesis and RTL | proved | pass (4 of 4,055 register next states against the RTL by 64 random runs of 20,000 cycles) | signoff equiv and rtl, run route-10 |
 | Whole sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (eco-3: FAIL, 26 passed; eco-1: 28 passed) | signoff run signoff/dibba_fce_eco.toml, run eco-4 (commit c2ecb69 on eco-3's route of 1aaf24c) |
 | ECO cells added | at most 1,200 | 721 by sign-off (the stages count 911 with their 190 diodes) | signoff goals, run eco-4 |
 | ECO cells moved | at most 400 | 313 (308 by the ECO stage, 5 by the fix stage) | signoff goals, run eco-4 |
@@ -229,18 +236,27 @@ Changes since the freeze:
 
 ## Open items
 
-- The SRAM inputs other than `addr` and `wmask0` get their 0.5 ns limit
-  only from commit 23325ab on, and neither revision has been signed off
-  with it. Of the layouts of release 1.0, route-9 was rebuilt beside run
-  route-10 and measured only before its repair round (106 pins over at ss);
-  its final layout, which the round routes again, and eco-4, which needs
-  release 1.0's ECO flow on it (about three and a half hours more), have not
-  been measured. Route-10 (record runs/route-10.rst) has no SRAM input over
-  0.5 ns after its detailed route (worst 0.402 ns at ss), but its repair
-  round, which routes the whole block again, was stopped 6 minutes in,
-  since it could not end before the session did; the round, the
-  final stage and sign-off are next. The ECO revision is then built again on
-  the new base, and both configurations are signed off in full.
+- The ECO revision has not been built on route-10's base, so it is not
+  yet shown to meet the 0.5 ns limit of the SRAM inputs other than `addr`
+  and `wmask0`, and it has no sign-off with it. eco-4 of release 1.0 stays
+  the delivered ECO revision and was held to 0.9 ns on those pins. `make
+  eco` on route-10 was started beside the base's sign-off and was still in
+  its held route (violations falling from 24,473 after the first pass to
+  119 after the twentieth of at most thirty) when the session that ran it
+  had to land; its fix stage, final stage, GDS and the whole ECO sign-off
+  are next (runs/route-10.rst). The incremental global route again took
+  the wires off one net that the stage had not released
+  (`u_raymodel.lever_e[11]`, counted and routed again), as it did for
+  three port nets in eco-5; the cause is not found.
+- Route-9's final layout and eco-4 were not measured against the 0.5 ns
+  limit: route-9 was rebuilt only up to its repair round (106 pins over at
+  ss there), and eco-4 needs release 1.0's ECO stage at commit 279c0c9 on
+  that base, about three and a half hours more.
+- The base's sign-off of route-10 was run once, with `--record`, so its
+  record check compared nothing; a whole sign-off without `--record`
+  against the new runs/signoff.csv has not run. The integration notes'
+  clock tables by region (section 4) and the hand-off figures of the
+  specification's sections 12 to 14 other than 14.3 are still route-9's.
 - Requirement 3 asks for a constant latency from sample to command. Only
   the reply's write into the command FIFO is constant (edge 46); at the
   port the reply is transferred 50.8 to 54.0 core cycles after acceptance,
@@ -270,7 +286,9 @@ Changes since the freeze:
   the machine that ran eco-5, and rebuilding it takes about three and a half
   hours.
 - The base's post-route repair round still routes the whole block again
-  whenever it changes a cell (81 minutes in route-9, 91 in eco-5's rebuild).
+  whenever it changes a cell (81 minutes in route-9, 91 in eco-5's rebuild,
+  157 in route-10, whose setup it then left at -0.008 ns for the fix stage
+  to clear).
   Routes over kept wires met DRT-1231 on unchanged cells' pins there (runs
   route-5 and route-6); the cause was never isolated. The round is an input
   of the base's stages and stays as it is, so that the base is rebuilt bit
@@ -352,7 +370,7 @@ Other targets:
 | `make synth` | ORFS synthesis, build/dibba_fce/1_synth.v |
 | `make floorplan`, `make power`, `make place` | the project's own stages, one database each |
 | `make check-floorplan` | floorplan and scan rules on the placed database |
-| `make scan`, `make cts`, `make route`, `make droute`, `make repair`, `make final`, `make gds`, `make picture` | the stages after placement; `route` routes globally and repairs setup, hold and antennas on the global routes (flow/route.tcl, then flow/groute_repair.tcl in a session of its own); `repair` repairs the routed block on extracted wires and routes the changed nets again |
+| `make scan`, `make cts`, `make route`, `make droute`, `make repair`, `make fix`, `make final`, `make gds`, `make picture` | the stages after placement; `route` routes globally and repairs setup, hold and antennas on the global routes (flow/route.tcl, then flow/groute_repair.tcl in a session of its own); `repair` repairs the routed block on extracted wires and routes the whole block again; `fix` sizes cells for the last misses on the routed database and routes only their nets over the kept wires (flow/eco_fix.tcl with the base's constraints) |
 | `scripts/check_scan_shift.sh DB REPORT` | shift simulation through every chain |
 | `CHECK_DB=DB openroad -exit scripts/check_hold_clock.tcl` | hold-buffer share and macro clock skew |
 | `CENSUS_DB=DB [CENSUS_PARASITICS=FOLDER] openroad -exit scripts/eco_census.tcl` | nets over 0.9 ns and hold endpoints under 20 ps, by mode, corner and region, on per-corner SPEFs |

@@ -232,6 +232,41 @@ round_antennas_before_route
 eco_release_diode_nets $clock_names
 round_restore_guides
 
+# Every kept signal net with a wire in the central band is routed again as
+# well, over its global route of before the round. With those nets held,
+# the routes of run eco-6 left 73 to 106 markers, most of them shorts on
+# met1 and met2 between released nets, in the 50 um squares of this window.
+# The changed nets there need more room than the held wires leave them, and
+# releasing only the nets within 3 um of each marker did not converge.
+set eco_release_window {750 900 1100 1000}
+
+set dbu        [$block getDbUnitsPerMicron]
+set window     [lmap value $eco_release_window {expr {round($value * $dbu)}}]
+set path_iter  [odb::dbWirePathItr]
+set wire_path  [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set window_nets [dict create]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    set name [$net getName]
+    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $clock_names $name]} {
+        continue
+    }
+    lassign $window x0 y0 x1 y1
+    $path_iter begin $wire
+    while {![dict exists $window_nets $name] && [$path_iter getNextPath $wire_path]} {
+        while {[$path_iter getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+                dict set window_nets $name 1
+                break
+            }
+        }
+    }
+}
+eco_release $window_nets
+puts "report: eco kept nets in the window $eco_release_window um routed again [dict size $window_nets], nets without wires $round_rerouted"
+
 write_db $eco_dir/6_eco_groute.odb
 
 set step_start [clock seconds]

@@ -35,7 +35,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set block  [ord::get_db_block]
 set prefix $::env(ROUND_REPORT)
 
-# A clock net without a wire has a single pin and nothing to hold
+# A clock net without a wire has a single pin and nothing to hold, or a
+# marker round released it
 set channel [open $::env(ECO_HELD_NETS)]
 set clock_names [read -nonewline $channel]
 close $channel
@@ -46,7 +47,7 @@ foreach name $clock_names {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
         lappend held_names $name
-    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![dict exists $eco_rerouted_nets $name]} {
         error "eco_route: clock net $name has no wire"
     }
 }
@@ -151,12 +152,12 @@ if {$failed} {
 puts [format "report: %s detailed route took %d s, DRC markers %d" $round_stage [expr {[clock seconds] - $start}] \
     [marker_count ${prefix}_drc.rpt]]
 
-# Markers left with every net held: their signal nets and the signal nets
-# with wires near them are routed again over the held rest, for a few
+# Markers left with every net held: their nets and the signal nets with
+# wires near them are routed again over the held rest, for a few
 # rounds. The router alone cannot clear them, since the wires around them
 # are fixed (eco-6: 86 markers after pass 20, 73 after pass 23, at 8 to 12
-# minutes a pass). Markers that outlast the rounds, or that name no signal
-# net, go to a route with only the clock nets held.
+# minutes a pass). Markers that outlast the rounds go to a route with only
+# the clock nets held.
 set markers [marker_count ${prefix}_drc.rpt]
 if {$::env(ECO_HOLD) eq "all" && $markers > 0} {
     set marker_file   ${prefix}_marker_rounds.txt

@@ -123,7 +123,8 @@ test or run that covers each.
        sign-off give each of them 0.5 ns.
      - ``electrical`` check of sign-off, which reads its copies: passes on
        run route-10's base (worst such pin 0.401 ns at ss); the flow's repair
-       in every stage. The ECO revision is not yet built with them
+       in every stage. The ECO revision is not yet built with them (runs
+       eco-6 and eco-7 unfinished)
    * - R11
      - The sign-off utilization counts the keep-out as core, so it reads
        about 42% where the plan's definition reads 45%.

@@ -827,10 +827,11 @@ Everything else is the same, including setup uncertainty, port budgets, the
 The base revision of run route-10 was repaired and signed off with those
 inputs held to 0.5 ns (worst 0.401 ns at the slow corner). The layouts of
 release 1.0 (runs route-9 and eco-4) were repaired and signed off with them
-held to the revision's limit of 1.2 or 0.9 ns; before its repair round,
-route-9 had 106 of them over 0.5 ns at the slow corner, and neither final
-layout has been measured against that limit. The ECO revision has not yet
-been built on route-10.
+held to the revision's limit of 1.2 or 0.9 ns. Route-9's final layout has
+106 of them over 0.5 ns at the slow corner (worst 1.075 ns, on ``din0``)
+and 21 at the typical corner, by the flow's extraction (run route-10's
+record). Eco-4 has not been measured against that limit. The ECO revision
+has not yet been built on route-10.
 The clock tree, the macros, the flops and the scan chains are frozen in the
 ECO, and its sign-off holds the ports, pins, pin order, outline, clock tree
 and logic to the base revision's final database. The outline, keep-out,

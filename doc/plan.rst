@@ -2103,10 +2103,10 @@ worst transition at the slow corner is 1.167 ns by sign-off, on
 ECO census reads 1.180 ns on an input of a placement buffer
 (``place53266/A``) with the same parasitics. The layouts of
 release 1.0 (runs route-9 and eco-4) were signed off with the other macro
-inputs held to 1.2 and 0.9 ns; before its repair round, route-9 had 106 of
-them over 0.5 ns at the slow corner and 24 at the typical corner, and
-neither final layout has been measured against that limit. The ECO
-revision has not yet been built on route-10. The nets that exceed the ECO
+inputs held to 1.2 and 0.9 ns. Route-9's final layout has 106 of them over
+0.5 ns at the slow corner (worst 1.075 ns) and 21 at the typical corner, by
+the flow's extraction, and eco-4 has not been measured against that limit.
+The ECO revision has not yet been built on route-10. The nets that exceed the ECO
 limit are counted in section 14.5.
 
 14.4 Logic depth

@@ -84,11 +84,26 @@ The pins over 0.5 ns are given in the following table.
 
 This is route-9's layout before its repair round, which routed the whole
 block again and raised the worst ``addr`` pin from 0.988 to 1.118 ns by
-sign-off. Route-9's final database was not reached in this session: its
-repair round was stopped with route-10's. The released base therefore
-misses the limit on about a hundred pins at the slow corner, but the exact
-figure on route-9 itself, by sign-off's extraction, is not measured. eco-4
-was not rebuilt.
+sign-off.
+
+In a later session the clone's repair round and final stage ran to the end
+(``make build/dibba_fce/6_final.odb`` at 8 threads, niced beside run
+eco-7). The final DEF and netlist have route-9's checksums (7090a18c and
+41bf2905, as in run eco-5), so this is the released base. A query of the
+same kind, run by hand and not kept, read the slew at each of the 280 SRAM
+inputs other than ``addr``, ``wmask0`` and the clocks on the final stage's
+extraction, one corner a session:
+
+::
+
+    result: build/dibba_fce slow pins 280 over 0.5 ns 106 worst 1.075 ns at u_xy_01.u_sram/din0[18]
+    kinds: din0 101 csb0 3 web0 2
+    result: build/dibba_fce typ pins 280 over 0.5 ns 21 worst 0.652 ns at u_xy_01.u_sram/din0[18]
+    result: build/dibba_fce fast pins 280 over 0.5 ns 0 worst 0.435 ns at u_xy_01.u_sram/din0[18]
+
+The released base therefore misses the limit on 106 pins at the slow
+corner and 21 at the typical corner. These figures use the flow's
+extraction, not sign-off's. Eco-4 was not rebuilt.
 
 Route-10
 ========

@@ -429,3 +429,13 @@ for hold, on clk_core. A dash marks a figure that the stage does not produce.
      - 86 (first route)
      - \-
      - eco-6.rst
+   * - eco-7
+     - 46d85ba, f549aea
+     - ECO stage on route-10's base with the 1,464 kept nets in the window x 750 to 1,100 µm, y 900 to 1,000 µm released (5,977 nets routed again): first held route 49 markers after pass 20 (99 minutes), 32 of them held clock wires over changed cells' pins; first marker round, continued by hand with the 16 marker clock nets released, left 75 markers (80 minutes), 41 of them shorts between released nets in the lower half of the window; fix, final stage and ECO sign-off not reached
+     - +0.001 (estimate)
+     - 0.000
+     - -0.080 (estimate)
+     - 0 (global route)
+     - 49 (first route)
+     - \-
+     - eco-7.rst

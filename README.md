@@ -25,26 +25,26 @@ included, and the own checks of scripts/signoff.sh pass. Setup is
 against 1.2, and the worst SRAM input other than `addr` and `wmask0` is
 0.401 ns at ss.
 
-The ECO revision has not yet been built on route-10 and signed off. Run
-eco-6 (record runs/eco-6.rst), `make eco` on route-10's final database,
-repaired and selected its nets as planned, but its held route had not
-ended when the session that ran it had to land. The route of commit
-5b84898 was stopped with 73 markers after pass 23, at 8 to 12 minutes a
-pass. The marker rounds of commit efe60b9, which release the nets around
-the markers, left 72 and then 106 markers after their first two rounds, so
-they do not converge. The markers lie where the ECO's cells crowd the
-densest part of the logic band (see Open items). Until the ECO revision is
-signed off, the delivered one is release 1.0's run eco-4, on route-9's
-base (below).
+The ECO revision has not yet been built on route-10 and signed off. Its
+stage repairs and selects its nets as planned, but its route over the held
+wires of the other nets has not converged in three different forms: with
+every other net held (run eco-6, 73 markers after pass 23), with rounds
+that release the nets around the markers (eco-6: 86, 72 and 106 markers),
+and with every net in the central band released and the clock nets at
+markers released (run eco-7, records runs/eco-6.rst and runs/eco-7.rst:
+49 and then 75 markers). The markers lie in a few 50 µm squares of the
+logic band between x = 750 and 1,100 µm (see Open items). Until the ECO
+revision is signed off, the delivered one is release 1.0's run eco-4, on
+route-9's base (below).
 
 Release 1.0 (commit 279c0c9, record runs/release-1.rst) delivered run
 route-9 as the base and run eco-4 as the ECO revision. Both were signed off
 under configurations that held the SRAM inputs other than `addr` and
 `wmask0` to the design-wide 1.2 and 0.9 ns, and neither is shown to meet
-the specification's 0.5 ns on them. Route-9 had 106 such pins over 0.5 ns
-at ss before its repair round (worst 1.091 ns on `din0`, by the flow's
-extraction); its final layout and eco-4 were not measured (see Open
-items). Release 1.0's ECO stage, which routes the whole block
+the specification's 0.5 ns on them. Route-9's final layout, rebuilt bit
+for bit in its clone, has 106 such pins over 0.5 ns at ss (worst 1.075 ns
+on `din0`, by the flow's extraction) and 21 at tt; eco-4 was not measured
+(see Open items). Release 1.0's ECO stage, which routes the whole block
 again, runs at commit 279c0c9.
 
 ![Routed block, run route-10](runs/route-10.png)
@@ -87,7 +87,7 @@ the SRAM inputs other than `addr` and `wmask0` to 0.9 ns.
 | Setup, every mode and corner, by signoff | 0 ns or better | pass, +0.033 ns at ss in func (u_raymodel.op_1[10] to u_raymodel.u_unit_0.sum[26]) | signoff slack, run route-10 |
 | Hold, every mode and corner, by signoff | 0 ns or better | pass, +0.045 ns at ff in func and shift | signoff slack, run route-10 |
 | Max transition | 1.2 ns | pass, worst 1.167 ns at ss, u_focus_0.u_sram/addr0[6], by signoff; 1.180 ns at place53266/A by the census on the same parasitics | signoff electrical, scripts/eco_census.tcl, run route-10 |
-| Max transition, SRAM inputs other than addr and wmask0 | 0.5 ns in both revisions | base: pass, worst 0.401 ns at ss (din0), 0.253 at tt, 0.177 at ff. ECO revision: not yet built with the limit on route-10 (run eco-6 unfinished). Release 1.0: held to 1.2 and 0.9 ns; route-9 had 106 pins over at ss before its repair round (worst 1.091 ns, din0) and 24 at tt, by the flow's extraction; its final layout and eco-4 not measured | signoff electrical with the Liberty copies of scripts/make_views.sh, run route-10; worst figures by a query of every SRAM input pin run by hand (run records) |
+| Max transition, SRAM inputs other than addr and wmask0 | 0.5 ns in both revisions | base: pass, worst 0.401 ns at ss (din0), 0.253 at tt, 0.177 at ff. ECO revision: not yet built with the limit on route-10 (runs eco-6 and eco-7 unfinished). Release 1.0: held to 1.2 and 0.9 ns; route-9's final layout has 106 pins over at ss (worst 1.075 ns, din0), 21 at tt and none at ff, by the flow's extraction; eco-4 not measured | signoff electrical with the Liberty copies of scripts/make_views.sh, run route-10; worst figures by a query of every SRAM input pin run by hand (run records) |
 | Max capacitance | Liberty limits | pass, worst u_xy_10.u_sram/dout0[21] 25.52 fF against 27.56 | signoff electrical, run route-10 |
 | Clock port skew, clk_core | 0.5 ns | pass at ss, tt and ff, 0.276 ns at ss | signoff clocks, run route-10 |
 | Clock-pin slew at tt | 150 ps | 92.8 ps, worst of 3,687 pins | signoff clocks, run route-10 |
@@ -146,29 +146,33 @@ Changes since the freeze:
 
 ## Open items
 
-- The ECO revision on route-10 (run eco-6, runs/eco-6.rst) is not
-  finished: its held route, the fix stage, the final stage, the GDS, its
-  views and the whole ECO sign-off are next. The marker rounds of commit
-  efe60b9 do not converge: 86 markers after the first route, 72 after the
-  first round (774 nets released, 64 minutes) and 106 after the second
-  (573 nets, 52 minutes). The markers
-  lie in the densest 50 µm squares of the central band, which the ECO's
-  cells take from 62 to 76% of standard-cell area to 65 to 83%, above the
-  roughly 68% that routes clean here. Placing the ECO's cells away from
-  such squares is the fix that this points to, and it has not been tried. After the
+- The ECO revision on route-10 (runs eco-6 and eco-7) is not finished: a
+  converged route, the fix stage, the final stage, the GDS, its views and
+  the whole ECO sign-off are next. The held route has failed in three
+  different forms. In eco-6 the marker rounds of commit efe60b9 left 86,
+  72 and 106 markers. In eco-7 the stage also released the 1,464 kept nets
+  with wires in the window x = 750 to 1,100 µm, y = 900 to 1,000 µm (commit
+  46d85ba), which left 49 markers, 32 of them where a held clock wire runs
+  over a changed cell's pin. A marker round that also released those clock
+  nets (commit f549aea, continued by hand from the first route's database)
+  left 75, 41 of them shorts between two released nets in the lower half
+  of the window, where the global route saw no overflow. The stage's last
+  step, a route with only the clock nets held, in which the router may
+  also move the kept wires of signal nets, has not been reached in any
+  run, and how many nets it changes is not known. After the
   stage's transition repair its estimate reads 4 hold endpoints at ff below
   zero (-0.080 ns), and the stage repairs no hold after that repair; the
   routed block's hold has not been measured. The incremental global route
   again took the wires off one net that the stage had not released
   (`u_raymodel.lever_e[11]`, counted and routed again), as it did for
   three port nets in eco-5; the cause is not found.
-- Route-9's final layout and eco-4, the layouts of release 1.0, were not
-  measured against the 0.5 ns limit of the SRAM inputs other than `addr`
-  and `wmask0`. Route-9 was rebuilt up to its repair round, where 106 such
-  pins were over 0.5 ns at ss; its repair round, which routes the whole
-  block again, was started and stopped after 80 minutes, so that the ECO
-  stage on route-10 had the machine. Eco-4 needs that round and release
-  1.0's ECO stage at commit 279c0c9, about three and a half hours more.
+- Eco-4, the ECO revision of release 1.0, was not measured against the
+  0.5 ns limit of the SRAM inputs other than `addr` and `wmask0`.
+  Rebuilding it needs release 1.0's ECO stage at commit 279c0c9 on
+  route-9's final database, about three hours more. Route-9's final layout
+  was rebuilt in a clone at commit b237545 (its final DEF and netlist have
+  route-9's checksums) and misses the limit on 106 pins at ss (run
+  route-10's record).
 - Requirement 3 asks for a constant latency from sample to command. Only
   the reply's write into the command FIFO is constant (edge 46); at the
   port the reply is transferred 50.8 to 54.0 core cycles after acceptance,

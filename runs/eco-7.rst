@@ -95,6 +95,21 @@ route therefore fails here with three different releases: every net held (eco-6:
 rounds of 3 µm around the markers (eco-6: 86, 72, 106), and the central
 band released with the marker clock nets (eco-7: 49, then 75).
 
+Route with only the clock nets held
+===================================
+
+The stage's last step, which no run had reached, was tried on the
+database that the second session wrote (with the second round's 610 nets
+already released), again by hand with the stage's route loop, for
+information only. It held the 988 clock nets and left every signal wire to
+the router. Its violations after passes 0 to 8 were 11,942, 6,737, 6,010,
+4,092, 2,713, 2,317, 1,823, 1,635 and 1,361, at about 9 minutes a pass, and
+it was stopped during pass 9 so that the session could land. After pass 5,
+all but one of the 2,317 violations lay between x = 500 and 1,250 µm and
+y = 750 and 1,000 µm, the same part of the band and the rows south of it.
+At that pace it would not end within a session's remaining hours, and it
+gives no count of changed nets yet.
+
 State after the run
 ===================
 
@@ -114,6 +129,5 @@ Not done
   final stage, the GDS, its views and the whole ECO sign-off.
 - ``make eco`` at commit f549aea in one piece.
 - The route with only the clock nets held, which the stage runs after its
-  marker rounds, was not reached. The signal nets keep their wires there,
-  but as ordinary wires that the router may move, so how many nets it
+  marker rounds, was only tried for nine passes (above). How many nets it
   changes against the ``nets_rerouted`` goal is not known.

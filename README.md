@@ -158,8 +158,10 @@ Changes since the freeze:
   left 75, 41 of them shorts between two released nets in the lower half
   of the window, where the global route saw no overflow. The stage's last
   step, a route with only the clock nets held, in which the router may
-  also move the kept wires of signal nets, has not been reached in any
-  run, and how many nets it changes is not known. After the
+  also move the kept wires of signal nets, was tried by hand after eco-7's
+  round for nine passes: 11,942 violations after the first pass and 1,361
+  after the ninth, at about 9 minutes a pass, in the same part of the band.
+  How many nets it changes is not known. After the
   stage's transition repair its estimate reads 4 hold endpoints at ff below
   zero (-0.080 ns), and the stage repairs no hold after that repair; the
   routed block's hold has not been measured. The incremental global route
@@ -196,8 +198,8 @@ Changes since the freeze:
   way (the incremental global route took the wires off 1,302 unchanged nets,
   110 of them clock nets, and a one-pin clock net has no wire to hold) and
   had not finished its route, fix stage, final stage and sign-off when the
-  session that ran it ended. Run eco-6 on route-10 is the stage's second
-  run, also unfinished (above). The ECO revision of release 1.0 (run eco-4)
+  session that ran it ended. Runs eco-6 and eco-7 on route-10 are the
+  stage's second and third runs, also unfinished (above). The ECO revision of release 1.0 (run eco-4)
   stays the delivered one. Sign-off's `nets_rerouted` of eco-4, the before
   value of the new goal, has not been measured: eco-4's layout was not on
   the machine that ran eco-5, and rebuilding it takes about three and a half

@@ -39,7 +39,7 @@ define openroad_stage
 endef
 
 .PHONY: all views synth floorplan power place scan cts route droute repair fix final gds picture feed-points \
-        check-floorplan check-floorplan-broken early FORCE
+        check-floorplan check-floorplan-broken check-eco-wires early FORCE
 
 all: place
 
@@ -267,6 +267,19 @@ check-floorplan-broken: $(BUILD)/3_place.odb
 	fi
 	grep 'FAIL  pins by side' $(BUILD)/broken/check.log
 	@echo "check-floorplan-broken: the check failed on the moved pin, as it must"
+
+# The ECO route's wire checks and diode round on a routed database: the
+# checks must pass on it as read and fail once wires are taken off
+# (scripts/eco_wires_test.tcl). The default is the detailed-route stage's
+# first route, written before its diode rounds, which has nets over the
+# antenna rule for the diode round to repair.
+ECO_TEST_DB ?= $(BUILD)/5_route_first.odb
+
+check-eco-wires: $(BUILD)/5_route.odb
+	@mkdir -p $(REPORTS)
+	ECO_TEST_DB=$(ECO_TEST_DB) ECO_BUILD_DIR=$(BUILD)/eco_wires_test $(OPENROAD) scripts/eco_wires_test.tcl 2>&1 \
+	    | tee $(REPORTS)/eco_wires_test.rpt
+	grep -q '^eco_wires_test: all expectations hold' $(REPORTS)/eco_wires_test.rpt
 
 early: $(BUILD)/3_place.odb
 	signoff run signoff/dibba_fce.toml --early $<

@@ -346,10 +346,12 @@ proc eco_reroute {clock_names congestion_report} {
 }
 
 # Nets that the antenna repair on the global routes gave a diode lose their
-# wires too, and so do the kept signal nets over the new diodes
+# wires too, and so do the kept signal nets over the new diodes; nets whose
+# wires the repair's own global route took off are released with them
 proc eco_release_diode_nets {clock_names} {
     global round_stage eco_rerouted_cells
     set release [round_changed_nets]
+    eco_release_unreleased "after the antenna repair on the global routes"
     set diodes  [dict create]
     dict for {name flag} [eco_changed_cells] {
         if {![dict exists $eco_rerouted_cells $name]} {
@@ -393,6 +395,125 @@ proc eco_save_state {file} {
     set channel [open $file a]
     puts $channel [list set ::eco_rerouted_nets $eco_rerouted_nets]
     close $channel
+}
+
+# ------------------------------------------------------------------------------
+# Wires of the routed nets
+# ------------------------------------------------------------------------------
+
+# Nets of two or more pins without a wire that no round released, as a
+# list of names. The stage routes a net only if it was released, so such a
+# net would stay open, and a clock net among them would be held without a
+# wire.
+proc eco_unreleased_nets {} {
+    global eco_rerouted_nets
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+            && ![dict exists $eco_rerouted_nets [$net getName]]} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
+# Such nets are released, so that the next route wires them, and reported
+# with the step (WHEN) after which they were found. A route session does
+# this when it starts and before it writes its database. Returns their
+# number.
+proc eco_release_unreleased {when} {
+    global round_stage
+    set names [eco_unreleased_nets]
+    set release [dict create]
+    foreach name $names {
+        dict set release $name 1
+    }
+    eco_release $release
+    puts "report: $round_stage $when, nets without wires that no round had released, routed again [llength $names]: $names"
+    return [llength $names]
+}
+
+# Every net of two or more pins leaves the stage's route with a wire
+proc check_wired {} {
+    global round_stage
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend names [$net getName]
+        }
+    }
+    if {[llength $names] > 0} {
+        error "$round_stage: [llength $names] nets of two or more pins have no wire after the route: [lrange $names 0 19]"
+    }
+}
+
+# One diode round on the routed database. Returns the nets to route again,
+# as a dict keyed by name; CLOCKS (a dict keyed by name) are the clock nets.
+# The repair's own global route takes the wires off the nets whose routes
+# it changes, the nets of its diodes among them, and its legalization and
+# the placement after it may move cells. The nets of the new and moved
+# cells, the signal nets over those cells and every net that lost its wire
+# in the round, clock nets included, are routed again.
+proc eco_diode_round {clocks} {
+    global round_stage diode_master antenna_ratio_margin
+    set block [ord::get_db_block]
+    set states_before [cell_states $block]
+    set wired_before  [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            dict set wired_before [$net getName] 1
+        }
+    }
+    repair_antennas_locked [lock_unchanged] -ratio_margin $antenna_ratio_margin
+
+    set diodes [dict create]
+    set moved  [dict create]
+    dict for {name state} [cell_states $block] {
+        if {![dict exists $states_before $name]} {
+            if {[lindex $state 0] ne $diode_master} {
+                error "$round_stage: the antenna repair added $name, a [lindex $state 0]"
+            }
+            dict set diodes $name 1
+        } elseif {[dict get $states_before $name] ne $state} {
+            dict set moved $name 1
+        }
+    }
+    set cells      [dict merge $diodes $moved]
+    set release    [dict create]
+    set diode_nets [dict create]
+    dict for {name flag} $cells {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set release [$net getName] 1
+                if {[dict exists $diodes $name]} {
+                    dict set diode_nets [$net getName] 1
+                }
+            }
+        }
+    }
+    dict for {name cell} [eco_overlap_nets $cells] {
+        if {![dict exists $clocks $name]} {
+            dict set release $name 1
+        }
+    }
+    set unwired       {}
+    set unwired_clock {}
+    dict for {name flag} $wired_before {
+        if {[[$block findNet $name] getWire] eq "NULL"} {
+            lappend unwired $name
+            dict set release $name 1
+            if {[dict exists $clocks $name]} {
+                lappend unwired_clock $name
+            }
+        }
+    }
+    puts "report: $round_stage diode round: diodes on [dict size $diode_nets] nets, cells moved [dict size $moved]: [dict keys $moved]"
+    puts "report: $round_stage diode round: wires taken off by the repair [llength $unwired], clock nets among them [llength $unwired_clock]: $unwired_clock"
+    puts "report: $round_stage diode round: nets routed again [dict size $release]"
+    return $release
 }
 
 # ------------------------------------------------------------------------------

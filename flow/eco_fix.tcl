@@ -244,12 +244,14 @@ corner_report ${fix_stage}_sized
 # ------------------------------------------------------------------------------
 
 # The nets named by the route's markers are routed again. A marker between
-# a clock net and a signal net takes the signal net only, since the clock
-# tree keeps its wires.
+# a clock net and a signal net takes the signal net only; a marker that
+# names only clock nets takes them, as the route's marker rounds do, since
+# the frozen check compares the tree's cells and sinks, not its wires.
 set clock_names [eco_clock_names]
 set marker_nets [dict create]
 set markers 0
 set netless {}
+set clock_markers {}
 set channel [open $marker_rpt]
 while {[gets $channel line] >= 0} {
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
@@ -274,13 +276,15 @@ while {[gets $channel line] >= 0} {
         lappend netless [string trim $sources]
     }
     if {[llength $signal] == 0 && [llength $clock] > 0} {
-        error "$fix_stage: a marker names only clock nets, which keep their wires: $clock"
+        set signal $clock
+        lappend clock_markers $clock
     }
     foreach name $signal {
         dict set marker_nets $name 1
     }
 }
 close $channel
+puts "report: $fix_stage router markers that name only clock nets [llength $clock_markers]: $clock_markers"
 puts "report: $fix_stage router markers $markers, nets routed again for them [dict size $marker_nets]: [dict keys $marker_nets]"
 
 # A marker that names no net (a wire against an obstruction) is beyond this

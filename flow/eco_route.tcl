@@ -35,8 +35,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set block  [ord::get_db_block]
 set prefix $::env(ROUND_REPORT)
 
+eco_release_unreleased "at the start of the route session"
+
 # A clock net without a wire has a single pin and nothing to hold, or a
-# marker round released it
+# round released it and this route wires it
 set channel [open $::env(ECO_HELD_NETS)]
 set clock_names [read -nonewline $channel]
 close $channel
@@ -44,11 +46,8 @@ set clock_set  [dict create]
 set held_names {}
 foreach name $clock_names {
     dict set clock_set $name 1
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
+    if {[[$block findNet $name] getWire] ne "NULL"} {
         lappend held_names $name
-    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![dict exists $eco_rerouted_nets $name]} {
-        error "eco_route: clock net $name has no wire"
     }
 }
 if {$::env(ECO_HOLD) eq "all"} {
@@ -86,6 +85,7 @@ proc rounds_write {file count} {
 # The nets of RELEASE lose their wires, and the next session routes them
 proc route_again {release} {
     eco_release $release
+    eco_release_unreleased "before the next route"
     eco_save_state $::env(ROUND_STATE)
     write_db $::env(ROUND_NEXT_DB)
     exit 4
@@ -145,6 +145,7 @@ if {$failed} {
     if {[eco_release $release] == 0} {
         error "$round_stage: DRT-1231 on no routed net: $message"
     }
+    eco_release_unreleased "before the next route"
     eco_save_state $::env(ROUND_STATE)
     write_db $::env(ROUND_NEXT_DB)
     exit 3
@@ -168,6 +169,8 @@ if {$::env(ECO_HOLD) eq "all" && $markers > 0} {
         puts "report: $round_stage marker round $marker_rounds for $markers markers, [dict size $release] nets routed again"
         route_again $release
     }
+    eco_release_unreleased "before the route with the clock nets held"
+    eco_save_state $::env(ROUND_STATE)
     write_db $::env(ROUND_NEXT_DB)
     exit 5
 }
@@ -177,42 +180,16 @@ if {$::env(ECO_HOLD) eq "all" && $markers > 0} {
 # ------------------------------------------------------------------------------
 
 # Rerouted long nets can break the antenna rule again. A diode round
-# releases the nets of its diodes, and the next session routes them.
+# releases the nets that it changed (eco_diode_round), and the next session
+# routes them.
 set rounds_file ${prefix}_antenna_rounds.txt
 set antenna_rounds [rounds_done $rounds_file]
 
 set violations [check_antennas]
 if {$violations > 0 && $antenna_rounds < $antenna_rounds_limit} {
-    set diodes_before [dict create]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $diode_master} {
-            dict set diodes_before [$inst getName] 1
-        }
-    }
-    repair_antennas_locked [lock_unchanged] -ratio_margin $antenna_ratio_margin
-
-    set diodes     [dict create]
-    set diode_nets [dict create]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $diode_master || [dict exists $diodes_before [$inst getName]]} {
-            continue
-        }
-        dict set diodes [$inst getName] 1
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-                dict set diode_nets [[$iterm getNet] getName] 1
-            }
-        }
-    }
-    set release $diode_nets
-    dict for {name cell} [eco_overlap_nets $diodes] {
-        if {![dict exists $clock_set $name]} {
-            dict set release $name 1
-        }
-    }
     rounds_write $rounds_file [incr antenna_rounds]
-    puts "report: $round_stage diode round $antenna_rounds for $violations nets, diodes on [dict size $diode_nets] nets, [dict size $release] nets routed again"
-    route_again $release
+    puts "report: $round_stage diode round $antenna_rounds for $violations nets"
+    route_again [eco_diode_round $clock_set]
 }
 
 check_antennas -report_file ${prefix}_antennas.rpt
@@ -222,6 +199,8 @@ puts "report: $round_stage DRC markers [marker_count ${prefix}_drc.rpt]"
 # ------------------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------------------
+
+check_wired
 
 round_fill
 round_report

@@ -206,6 +206,15 @@ if {[worst_slack -max] < 0.0} {
         -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -repair_tns 100
 }
 
+# The transition and setup repair size up and buffer drivers on paths that
+# the hold repair had padded, which takes some of them under the hold
+# limit. Hold is repaired again on the estimate that those repairs used,
+# with the same margin.
+corner_report eco_resized
+set cells_before_rehold [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+puts "report: eco hold repair after the transition and setup repair added [expr {[llength [$block getInsts]] - $cells_before_rehold}] cells"
+
 corner_report eco_estimate
 puts [format "report: eco repair of slew and timing took %d s" [expr {[clock seconds] - $step_start}]]
 

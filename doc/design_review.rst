@@ -266,9 +266,9 @@ here as E1 onwards.
      - Routes over kept wires met DRT-1231 on unchanged clock leaf buffers
        in run route-6, with a tenth of this ECO's nets released.
      - Serious
-     - Every route holds the clock nets as fixed shapes, and the first
-       route of each round holds every routed net, so that the router
-       builds no access point on a held pin. A DRT-1231 retry releases
+     - Every route holds the clock nets that have wires as fixed shapes,
+       and the first route of each round holds every routed net, so that
+       the router builds no access point on a held pin. A DRT-1231 retry releases
        signal nets only, in at most three rounds. The whole-block route of
        release 1.0 stays the fallback.
      - The first route sessions of run eco-5, recorded in its record.
@@ -277,8 +277,11 @@ here as E1 onwards.
        route, and a retry that reroutes clock leaf nets moves clock
        arrivals that the frozen check does not see.
      - Serious
-     - Clock nets keep their wires in every route and are checked opcode
-       for opcode when given back. The fix stage stays after the route.
+     - Held clock nets are checked opcode for opcode when given back. A
+       clock net keeps its wire unless a router marker names it or a diode
+       round takes its wire off or adds a diode to it; such a net is routed
+       again and its arrivals can move. The fix stage stays after the
+       route.
      - Open: the comparison of every register's clock arrival at ss and ff
        with the base (scripts/clock_regions.tcl with a reference) waits for
        the new ECO revision's final database.

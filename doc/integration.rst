@@ -845,8 +845,8 @@ and none at the typical or fast corner. The worst pin reaches 1.180 ns, and 87
 of the nets lie in the central band between x = 500 and 1,500 µm. No hold
 endpoint has less than 20 ps of slack at any corner (the worst has 44.6 ps at
 the fast corner). The transition nets are the work left to the ECO. The ECO
-stage on route-10 (run eco-6) has not finished: its held route left markers
-where the ECO's cells crowd the densest part of that band.
+stage on route-10 (runs eco-6 to eco-8) has not finished: its held route
+left markers where the ECO's cells crowd the densest part of that band.
 
 The ECO revision is built on route-9's database and is signed off (run
 eco-4): the ECO stage added 721 cells (and 186 antenna diodes) and moved

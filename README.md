@@ -33,9 +33,10 @@ that release the nets around the markers (eco-6: 86, 72 and 106 markers),
 and with every net in the central band released and the clock nets at
 markers released (run eco-7, records runs/eco-6.rst and runs/eco-7.rst:
 49 and then 75 markers). The markers lie in a few 50 µm squares of the
-logic band between x = 750 and 1,100 µm (see Open items). Until the ECO
-revision is signed off, the delivered one is release 1.0's run eco-4, on
-route-9's base (below).
+logic band between x = 750 and 1,100 µm (see Open items). No run of the
+ECO stage at the present commit has reached its end, so `make -j2 signoff`
+is not shown to finish (run eco-8). Until the ECO revision is signed off,
+the delivered one is release 1.0's run eco-4, on route-9's base (below).
 
 Release 1.0 (commit 279c0c9, record runs/release-1.rst) delivered run
 route-9 as the base and run eco-4 as the ECO revision. Both were signed off
@@ -161,13 +162,22 @@ Changes since the freeze:
   also move the kept wires of signal nets, was tried by hand after eco-7's
   round for nine passes: 11,942 violations after the first pass and 1,361
   after the ninth, at about 9 minutes a pass, in the same part of the band.
-  How many nets it changes is not known. After the
-  stage's transition repair its estimate reads 4 hold endpoints at ff below
-  zero (-0.080 ns), and the stage repairs no hold after that repair; the
-  routed block's hold has not been measured. The incremental global route
-  again took the wires off one net that the stage had not released
-  (`u_raymodel.lever_e[11]`, counted and routed again), as it did for
-  three port nets in eco-5; the cause is not found.
+  How many nets it changes is not known. The stage now repairs hold again
+  after its transition and setup repair; on the rebuilt base's detailed
+  route (run eco-8) that repair added 18 cells and raised the estimate's
+  ff hold from -0.080 ns (3 endpoints) to +0.083 ns. It has not run on
+  route-10's final database, and the routed block's hold has not been
+  measured. The incremental global route takes the wires off a few nets
+  that the stage had not released (`u_raymodel.lever_e[11]` in eco-6,
+  three port nets in eco-5, `cfg_din[10]` and `smp_data[5]` in eco-8);
+  they are counted and routed again, and the cause is not found.
+- Which step of a route session took the wire off a clock net that no
+  round had released (`clknet_leaf_345_clk_core_regs`, in the sixth session
+  of a `make -j2 signoff` at commit 015234e) is not known. Every route
+  session and diode round now releases and reports such nets (run eco-8,
+  `make check-eco-wires`); on the base's first detailed route the antenna
+  repair took off only its diode nets' wires. No route session after a
+  diode round has run on an ECO at the present commit.
 - Eco-4, the ECO revision of release 1.0, was not measured against the
   0.5 ns limit of the SRAM inputs other than `addr` and `wmask0`.
   Rebuilding it needs release 1.0's ECO stage at commit 279c0c9 on
@@ -230,7 +240,7 @@ Changes since the freeze:
   hours more. `make -j2 signoff` runs the base's views and sign-off beside
   the ECO stages (seen in eco-5: the base's sign-off gave SIGNOFF PASS with
   30 checks passed while the ECO stage ran). The incremental ECO stage has
-  not finished on either base (runs eco-5 and eco-6), so its time is not
+  not finished on either base (runs eco-5 to eco-8), so its time is not
   known. The one-piece run on a clean clone is the next step once the ECO
   stage has finished.
 - The release runs were made in the working checkout on the same layouts as
@@ -295,7 +305,8 @@ Other targets:
 | `scripts/check_scan_shift.sh DB REPORT` | shift simulation through every chain |
 | `CHECK_DB=DB openroad -exit scripts/check_hold_clock.tcl` | hold-buffer share and macro clock skew |
 | `CENSUS_DB=DB [CENSUS_PARASITICS=FOLDER] openroad -exit scripts/eco_census.tcl` | nets over 0.9 ns and hold endpoints under 20 ps, by mode, corner and region, on per-corner SPEFs |
-| `make eco` | the ECO revision from the base's final database, in build/eco: repair for 60 ps of hold uncertainty and 0.9 ns, then the route of only the nets that the repair changed and of the kept nets over its cells, over the kept wires of the rest (flow/eco.tcl, flow/eco_common.tcl, one route session each in flow/eco_route.tcl with nets held by flow/eco_hold.tcl; markers left after a held route release the nets around them for up to three more held routes), then the in-place fix of the routed database's last misses (flow/eco_fix.tcl: drivers sized for slew and setup, markers' nets routed again), final stage and GDS |
+| `make eco` | the ECO revision from the base's final database, in build/eco: repair for 60 ps of hold uncertainty and 0.9 ns, hold repaired again after the transition and setup repair, then the route of only the nets that the repair changed and of the kept nets over its cells, over the kept wires of the rest (flow/eco.tcl, flow/eco_common.tcl, one route session each in flow/eco_route.tcl with nets held by flow/eco_hold.tcl; markers left after a held route release the nets around them for up to three more held routes, then a route holds only the clock nets; a diode round routes again every net whose wire it took off or whose cell it moved, clock nets included, each session releases any net left without a wire and reports it, and the last session stops if a net of two or more pins has no wire), then the in-place fix of the routed database's last misses (flow/eco_fix.tcl: drivers sized for slew and setup, markers' nets routed again), final stage and GDS |
+| `make check-eco-wires [ECO_TEST_DB=DB]` | the ECO route's wire checks and diode round on a routed database (scripts/eco_wires_test.tcl; default the base's first detailed route, build/dibba_fce/5_route_first.odb): they pass as read, fail and name the nets once two wires are taken off, and a diode round returns every net whose wire it took off |
 | `make -j2 signoff` | both revisions, their views, both sign-off configurations and the own checks (scripts/signoff.sh); the base's part (`make signoff-base`) runs beside the ECO stages (`make signoff-eco`) |
 | `CLOCKS_DB=DB CLOCKS_PARASITICS=FOLDER [CLOCKS_REFERENCE=DB CLOCKS_REFERENCE_PARASITICS=FOLDER] openroad -exit scripts/clock_regions.tcl` | clock insertion delay and skew by region at ss, tt and ff, and with a reference layout every sink's arrival compared at ss and ff |
 | `make handoff [REVISION=eco]` | hand-off views of a revision in build/handoff/REVISION: GDS, abstract LEF, Liberty at ss, tt and ff, netlists with and without supply pins, SPEF by corner, SDC by mode |

@@ -2211,8 +2211,9 @@ The ECO stage of the present flow routes only the nets that it changed and
 the kept nets over its cells. After its transition and setup repair it
 repairs hold again, with the same 80 ps margin on the placement estimate
 that those repairs use, since on route-10 that estimate read -0.080 ns at
-ff on 4 endpoints after them (runs eco-6 and eco-7). The stage has not yet
-produced a routed ECO revision on route-10.
+ff on 4 endpoints after them. There the second repair adds 20 cells, and
+the estimate then reads +0.083 ns at ff and +0.001 ns of setup at ss (run
+eco-8). The stage has not yet produced a routed ECO revision on route-10.
 
 14.6 IR drop
 ------------

@@ -166,10 +166,66 @@ repeat route-10's where its record gives them: 112 nets over the antenna
 rule after the first route, 14 after the first diode round and 1 after
 the second, and 129,385 cells of 814,566 µm² after the stage.
 
-The repair round, the fix stage (the first run of the changed route
-session code on the base), the final stage and the GDS had not ended when
-this record was written, so the rebuilt final database is not compared
-with route-10's checksums here.
+The repair round took 90 minutes in one route session with its diode
+rounds (146 diodes, 93 nets routed again), and the fix stage, which runs
+the changed route session code (commit 6c12c04) on the base, gave
+route-10's report line for line: 1 cell sized for setup, 129,228 nets
+held, no marker, 1 cell resized and moved, 6 nets routed again, and none
+left without a wire. The final stage reads setup +0.033 ns at ss and hold
++0.045 ns at ff, 129,388 cells of 814,611 µm², 164 hold buffers. The
+stages took 262 minutes in all, and the final DEF and netlist have
+route-10's checksums, so the base is route-10 bit for bit::
+
+    5ceb3d6dc93792cb9a4038207d8692f5  6_final.def
+    21983f4759e32d6907d7fcc3b452cce3  6_final.v
+
+``make check-eco-wires`` on this build then passed (all expectations
+hold, 64 s).
+
+The ECO stage on route-10's final database
+===========================================
+
+``make -j2 signoff`` was then started on this build at commit 0b93e1b.
+Its ECO stage repaired route-10 as runs eco-6 and eco-7 did, and its
+report before the second hold repair is the reported run's::
+
+    report: eco_placed clk_core slow setup WNS -0.018 ns TNS -0.029 ns (3 failing endpoints)
+    report: eco_resized clk_core typ hold WNS -0.010 ns TNS -0.019 ns (2 failing endpoints)
+    report: eco_resized clk_core fast hold WNS -0.080 ns TNS -0.168 ns (4 failing endpoints)
+    report: eco hold repair after the transition and setup repair added 20 cells
+    report: eco_estimate clk_core slow setup WNS 0.001 ns TNS 0.000 ns (0 failing endpoints)
+    report: eco_estimate clk_core typ hold WNS 0.175 ns TNS 0.000 ns (0 failing endpoints)
+    report: eco_estimate clk_core fast hold WNS 0.083 ns TNS 0.000 ns (0 failing endpoints)
+    report: eco_estimate pins over the slew limit 0
+    report: eco cells added, resized, moved or turned 1139, nets on them or with changed pins 2431
+    report: eco kept nets over changed cells routed again 2139
+    report: eco nets without wires after the global route 4570, not released by the stage 0:
+    report: eco nets over the antenna rule before routing 0
+    report: eco kept nets in the window 750 900 1100 1000 um routed again 1440, nets without wires 6010
+    report: eco at the start of the route session, nets without wires that no round had released, routed again 0:
+    report: eco route holds all nets, 123856
+
+Against eco-7 the stage changes 20 cells more (1,139) and releases 6,010
+nets (eco-7: 5,977). The stage began at 22:15 and its first route session
+at 22:26. That route's violations after passes 0 to 17 were
+25,950, 15,381, 14,012, 4,439, 2,297, 1,362, 1,014, 781, 659, 486, 233, 101, 99, 85, 85, 77, 64, 62
+(eco-7's first route: 49 markers after pass 20, in 99 minutes). It had
+not ended when this session had to land, and it was stopped by the
+session's end.
+
+Base sign-off beside it
+=======================
+
+The base's part of the same ``make -j2 signoff`` (``make signoff-base``:
+hand-off views, ``signoff run signoff/dibba_fce.toml`` at 6 jobs and the
+own checks of scripts/signoff.sh) ran beside the ECO stage on this build
+and ended with::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dibba_fce: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff.sh: every check passed
+
+so the base revision route-10, rebuilt here, is signed off again.
 
 Not done
 ========

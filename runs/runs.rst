@@ -440,12 +440,12 @@ for hold, on clk_core. A dash marks a figure that the stage does not produce.
      - \-
      - eco-7.rst
    * - eco-8
-     - 6c12c04, cace9d0
-     - ECO stage's route sessions release every net left without a wire, and the stage repairs hold again after its transition repair; wire checks and diode round tested on the rebuilt base's first detailed route (139 diode nets, every lost wire released; fails on a release one net short); on a copy of the base's detailed route with the non-default rules taken off, the fix stage routed to its end (20 nets, 0 markers) and the ECO stage's second hold repair added 18 cells (ff hold estimate -0.080 to +0.083 ns) before its first route session, which was stopped; ECO route, fix, final stage and sign-off not reached
+     - 6c12c04, cace9d0, 0b93e1b
+     - ECO stage's route sessions release every net left without a wire, and the stage repairs hold again after its transition repair; wire checks and diode round tested on the rebuilt base's first detailed route (139 diode nets, every lost wire released; fails on a release one net short); base rebuilt from synthesis, route-10 bit for bit, its fix stage running the changed route code with route-10's report; on route-10's final database the second hold repair added 20 cells (ff hold estimate -0.080 to +0.083 ns), 1,139 cells changed and 6,010 nets released, and the first route session (123,856 nets held; 62 violations after pass 17) was stopped by the session's end; the base's sign-off beside it: SIGNOFF PASS, 30 passed, own checks pass; ECO route, fix, final stage and sign-off not reached
      - +0.001 (estimate)
      - 0.000
      - +0.083 (estimate)
-     - \-
+     - 0 (global route)
      - \-
      - \-
      - eco-8.rst

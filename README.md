@@ -163,14 +163,15 @@ Changes since the freeze:
   round for nine passes: 11,942 violations after the first pass and 1,361
   after the ninth, at about 9 minutes a pass, in the same part of the band.
   How many nets it changes is not known. The stage now repairs hold again
-  after its transition and setup repair; on the rebuilt base's detailed
-  route (run eco-8) that repair added 18 cells and raised the estimate's
-  ff hold from -0.080 ns (3 endpoints) to +0.083 ns. It has not run on
-  route-10's final database, and the routed block's hold has not been
-  measured. The incremental global route takes the wires off a few nets
-  that the stage had not released (`u_raymodel.lever_e[11]` in eco-6,
-  three port nets in eco-5, `cfg_din[10]` and `smp_data[5]` in eco-8);
-  they are counted and routed again, and the cause is not found.
+  after its transition and setup repair; on route-10's final database (run
+  eco-8) that repair added 20 cells and raised the estimate's ff hold from
+  -0.080 ns (4 endpoints) to +0.083 ns, with setup at +0.001 ns. The
+  routed block's hold has not been measured. The incremental global route
+  can take the wires off nets that the stage had not released
+  (`u_raymodel.lever_e[11]` in eco-6, three port nets in eco-5, two port
+  nets in a trial of eco-8 on the base's detailed route; none in eco-8 on
+  route-10's final database); they are counted and routed again, and the
+  cause is not found.
 - Which step of a route session took the wire off a clock net that no
   round had released (`clknet_leaf_345_clk_core_regs`, in the sixth session
   of a `make -j2 signoff` at commit 015234e) is not known. Every route

@@ -238,7 +238,7 @@ eco_reroute $clock_names $report_dir/6_eco_congestion.rpt
 puts [format "report: eco placement and global route took %d s" [expr {[clock seconds] - $step_start}]]
 
 round_antennas_before_route
-eco_release_diode_nets $clock_names
+eco_release_diode_nets
 round_restore_guides
 
 # Every kept signal net with a wire in the central band is routed again as

@@ -179,92 +179,13 @@ proc eco_overlap_nets {cells} {
     return $found
 }
 
-# Nets named by the router's markers in REPORT, and the signal nets with a
-# wire or via within eco_marker_spacing of a marker's box on any layer, as a
-# dict of names. CLOCKS (a dict of names) are left out of the second set
-# only. A held clock wire over a changed cell's pin leaves the router no
-# way to that pin: in run eco-7, 32 of the first route's 49 markers were
-# such shorts, 0.14 um square, on met1. The frozen check compares the
-# tree's cells and sinks, not its wires.
-set eco_marker_spacing    3.0
-set eco_marker_rounds_limit 3
-
-proc eco_marker_nets {report clocks} {
-    global eco_marker_spacing
-    set block    [ord::get_db_block]
-    set dbu      [$block getDbUnitsPerMicron]
-    set bloat    [expr {$eco_marker_spacing * $dbu}]
-    set bin_size [expr {10 * $dbu}]
-    set found    [dict create]
-    set bins     [dict create]
-    set channel  [open $report]
-    while {[gets $channel line] >= 0} {
-        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-            foreach source [regexp -all -inline {net:\S+} $sources] {
-                set name [string range $source 4 end]
-                if {[$block findNet $name] eq "NULL"} {
-                    error "eco_marker_nets: marker net $name is not in the database"
-                }
-                dict set found $name 1
-            }
-        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-            set box [list [expr {round($x0 * $dbu - $bloat)}] [expr {round($y0 * $dbu - $bloat)}] \
-                [expr {round($x1 * $dbu + $bloat)}] [expr {round($y1 * $dbu + $bloat)}]]
-            for {set x [expr {[lindex $box 0] / $bin_size}]} {$x <= [lindex $box 2] / $bin_size} {incr x} {
-                for {set y [expr {[lindex $box 1] / $bin_size}]} {$y <= [lindex $box 3] / $bin_size} {incr y} {
-                    dict lappend bins $x,$y $box
-                }
-            }
-        }
-    }
-    close $channel
-
-    set iterator [odb::dbWirePathItr]
-    set path     [odb::dbWirePath]
-    set item     [odb::dbWirePathShape]
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        set name [$net getName]
-        if {[$net isSpecial] || $wire eq "NULL" || [dict exists $clocks $name] || [dict exists $found $name]} {
-            continue
-        }
-        $iterator begin $wire
-        set near 0
-        while {!$near && [$iterator getNextPath $path]} {
-            while {!$near && [$iterator getNextShape $item]} {
-                set shape [$item cget -shape]
-                set x0 [$shape xMin]
-                set y0 [$shape yMin]
-                set x1 [$shape xMax]
-                set y1 [$shape yMax]
-                for {set x [expr {$x0 / $bin_size}]} {!$near && $x <= $x1 / $bin_size} {incr x} {
-                    for {set y [expr {$y0 / $bin_size}]} {!$near && $y <= $y1 / $bin_size} {incr y} {
-                        if {![dict exists $bins $x,$y]} {
-                            continue
-                        }
-                        foreach box [dict get $bins $x,$y] {
-                            lassign $box bx0 by0 bx1 by1
-                            if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
-                                set near 1
-                                break
-                            }
-                        }
-                    }
-                }
-            }
-        }
-        if {$near} {
-            dict set found $name 1
-        }
-    }
-    return $found
-}
-
-# The changed nets and the kept signal nets over changed cells lose their
-# wires, and the changed nets get new global routes. Clock nets keep their
-# wires, since only their cells and sinks are compared after the ECO: a
-# clock net among the changed nets is an error, and one over a changed cell
-# is reported and kept.
+# The changed nets and the kept nets over changed cells lose their wires,
+# and the changed nets get new global routes. A clock net among the changed
+# nets is an error. A clock net over a changed cell is routed again over
+# its global route, since a held clock wire over a pin leaves the router no
+# way to it: 40 of the 77 markers after pass 15 of eco-8's first route were
+# such wires. The frozen check compares the clock tree's cells and sinks,
+# not its wires.
 proc eco_reroute {clock_names congestion_report} {
     global round_stage round_rerouted eco_rerouted_cells
     set changed [round_changed_nets]
@@ -287,13 +208,12 @@ proc eco_reroute {clock_names congestion_report} {
         }
         if {[dict exists $clock_names $name]} {
             lappend clock_hit "$name ($cell)"
-            continue
         }
         dict set changed $name 1
         incr added
     }
     puts "report: $round_stage kept nets over changed cells routed again $added"
-    puts "report: $round_stage clock nets over changed cells, kept [llength $clock_hit]: $clock_hit"
+    puts "report: $round_stage clock nets among them [llength $clock_hit]: $clock_hit"
 
     eco_release $changed
     puts "report: $round_stage nets without wires before the global route $round_rerouted"
@@ -346,9 +266,9 @@ proc eco_reroute {clock_names congestion_report} {
 }
 
 # Nets that the antenna repair on the global routes gave a diode lose their
-# wires too, and so do the kept signal nets over the new diodes; nets whose
-# wires the repair's own global route took off are released with them
-proc eco_release_diode_nets {clock_names} {
+# wires too, and so do the kept nets over the new diodes; nets whose wires
+# the repair's own global route took off are released with them
+proc eco_release_diode_nets {} {
     global round_stage eco_rerouted_cells
     set release [round_changed_nets]
     eco_release_unreleased "after the antenna repair on the global routes"
@@ -359,9 +279,7 @@ proc eco_release_diode_nets {clock_names} {
         }
     }
     dict for {name cell} [eco_overlap_nets $diodes] {
-        if {![dict exists $clock_names $name]} {
-            dict set release $name 1
-        }
+        dict set release $name 1
     }
     puts "report: $round_stage new diodes [dict size $diodes], nets on them or over them that still had wires [eco_release $release]"
 }
@@ -454,8 +372,8 @@ proc check_wired {} {
 # The repair's own global route takes the wires off the nets whose routes
 # it changes, the nets of its diodes among them, and its legalization and
 # the placement after it may move cells. The nets of the new and moved
-# cells, the signal nets over those cells and every net that lost its wire
-# in the round, clock nets included, are routed again.
+# cells, the nets over those cells and every net that lost its wire in the
+# round, clock nets included, are routed again.
 proc eco_diode_round {clocks} {
     global round_stage diode_master antenna_ratio_margin
     set block [ord::get_db_block]
@@ -495,9 +413,7 @@ proc eco_diode_round {clocks} {
         }
     }
     dict for {name cell} [eco_overlap_nets $cells] {
-        if {![dict exists $clocks $name]} {
-            dict set release $name 1
-        }
+        dict set release $name 1
     }
     set unwired       {}
     set unwired_clock {}
@@ -533,14 +449,10 @@ proc eco_clock_names {} {
 # the database that the last one wrote, with routed nets held as fixed
 # shapes, so that the router neither rips them up nor needs their pins'
 # access points. The router otherwise reroutes clock leaf nets beside a
-# change and stopped there with DRT-1231 (run route-6). The first route
-# holds every routed net; if it leaves markers, the nets at them are
-# released for up to eco_marker_rounds_limit more such routes, and then the
-# next holds only the clock nets (HELD), so that the router may move signal
-# wires near them. A
-# session that meets DRT-1231 takes the wires off the named pins' nets and
-# off the signal nets over their cells, and one that adds diodes releases
-# their nets; the next session routes them.
+# change and stopped there with DRT-1231 (run route-6). A session that
+# meets DRT-1231 takes the wires off the named pins' nets and off the
+# signal nets over their cells, and one that adds diodes releases their
+# nets; the next session routes them. HELD names the clock nets.
 set eco_access_rounds_limit 3
 
 proc eco_route {db_in db_out held report_prefix maze_log} {
@@ -551,11 +463,9 @@ proc eco_route {db_in db_out held report_prefix maze_log} {
     set channel [open $held_file w]
     puts $channel $held
     close $channel
-    file delete {*}[glob -nocomplain ${report_prefix}_drc.rpt*] ${report_prefix}_antenna_rounds.txt \
-        ${report_prefix}_marker_rounds.txt
+    file delete {*}[glob -nocomplain ${report_prefix}_drc.rpt*] ${report_prefix}_antenna_rounds.txt
 
     set access_rounds 0
-    set hold          all
     set db            $db_in
     for {set session 1} {1} {incr session} {
         set next [file rootname $db_out]_session$session.odb
@@ -568,9 +478,8 @@ proc eco_route {db_in db_out held report_prefix maze_log} {
         set ::env(ROUND_REPORT)  $report_prefix
         set ::env(ROUND_MAZE)    $maze_log
         set ::env(ECO_HELD_NETS) $held_file
-        set ::env(ECO_HOLD)      $hold
         set status [catch {exec openroad -no_init -exit -threads $threads flow/eco_route.tcl >& $log} message options]
-        foreach name {ROUND_STATE ROUND_DB ROUND_NEXT_DB ROUND_OUT_DB ROUND_REPORT ROUND_MAZE ECO_HELD_NETS ECO_HOLD} {
+        foreach name {ROUND_STATE ROUND_DB ROUND_NEXT_DB ROUND_OUT_DB ROUND_REPORT ROUND_MAZE ECO_HELD_NETS} {
             unset ::env($name)
         }
         set code 0
@@ -596,10 +505,7 @@ proc eco_route {db_in db_out held report_prefix maze_log} {
                 }
             }
             4 {
-                set hold all
-            }
-            5 {
-                set hold clock
+                # Diode nets released
             }
             default {
                 error "$round_stage: route session $session failed with code $code, see $log"

@@ -9,7 +9,7 @@
 # corner, and fixes each miss where it is:
 #   - the driver of each net over the slew reserve is sized up,
 #   - setup under its margin is repaired by sizing alone,
-#   - the signal nets of the router's markers lose their wires.
+#   - the nets of the router's markers lose their wires.
 # Only the resized cells move, and only the nets on their pins and the nets
 # of the markers are routed again, over the kept wires of the rest.
 
@@ -30,7 +30,7 @@ switch -- $fix_revision {
         set fix_stage  eco_fix
         set routed_db  $eco_dir/6_eco_routed.odb
         set fixed_db   $eco_dir/6_eco_fixed.odb
-        set marker_rpt $report_dir/6_eco_drc.rpt
+        set marker_rpt $report_dir/6_eco_check_drc.rpt
     }
     base {
         set fix_stage fix
@@ -50,10 +50,26 @@ switch -- $fix_revision {
 set eco_revision $fix_revision
 set fix_prefix   $report_dir/6_$fix_stage
 
-foreach file [list $routed_db $marker_rpt] {
-    if {![file exists $file]} {
-        error "$fix_stage: $file is missing; the stage before writes it"
+if {![file exists $routed_db]} {
+    error "$fix_stage: $routed_db is missing; the stage before writes it"
+}
+
+# A route session of the ECO stage reports the markers of the nets that it
+# routed, and no marker between nets that it held: the last session of run
+# eco-9 reported 3, while the router's check of its database found 54 in
+# the central band alone. The ECO revision's markers therefore come from
+# that check of the whole database, in a session of its own. The base's
+# repair round routes every net, so its report is whole.
+if {$fix_revision eq "eco"} {
+    set check_log ${report_dir}/6_eco_check_drc.log
+    if {[catch {exec env DRC_DB=$routed_db DRC_REPORT=$marker_rpt \
+            openroad -no_init -exit -threads $threads flow/eco_drc.tcl >& $check_log} message]} {
+        error "$fix_stage: the router's check of $routed_db failed ($message), see $check_log"
     }
+    puts [exec grep {^report:} $check_log]
+}
+if {![file exists $marker_rpt]} {
+    error "$fix_stage: $marker_rpt is missing; the stage before writes it"
 }
 
 eco_open $routed_db $eco_dir/fix_in
@@ -152,16 +168,24 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 
 # Drivers of the pins over the reserve at any corner, as a dict of cell
-# names; a pin over the reserve with no sizable driver is an error, since
-# this stage has no other fix for it. The ECO revision keeps 5% of its
+# names. A net over the reserve whose driver is a frozen register gets a
+# buffer at the register, which takes the net's loads: in run eco-9 two
+# configuration registers drove their routed nets at 0.94 and 0.89 ns, each
+# with a hold buffer among its loads. A pin over the reserve with no driver
+# is an error. The ECO revision keeps 5% of its
 # 0.9 ns in reserve. The base's repair round keeps its own reserve before
 # it routes, and its route leaves pins between 95% and 100% of 1.2 ns that
 # no size can serve (route-10: 1.18 ns on the output of an a21oi_4, the
 # family's largest), so its fix stage takes only pins over the limit.
 set eco_fix_slew_reserve [expr {$fix_revision eq "base" ? 1.0 : 0.95}]
 
+set eco_fix_buffer     sky130_fd_sc_hd__buf_8
+set buffered           [dict create]
+set buffered_registers [dict create]
+
 proc slow_drivers {report} {
-    global block eco_fix_slew_reserve fix_stage
+    global block eco_fix_slew_reserve fix_stage eco_fix_buffer buffered buffered_now buffered_registers
+    set buffered_now [dict create]
     set_max_transition [expr {$::max_transition * $eco_fix_slew_reserve}] [current_design]
     report_check_types -max_slew -violators > $report
     set_max_transition $::max_transition [current_design]
@@ -174,15 +198,42 @@ proc slow_drivers {report} {
         if {[string first / $pin] < 0} {
             error "$fix_stage: port $pin is over the reserve; this stage sizes cells only"
         }
-        set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
-        set driver ""
+        set sta_net [get_nets -of_objects [get_pins $pin]]
+        set net     [sta::sta_to_db_net $sta_net]
+        set driver  ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![sizable $driver]} {
-            error "$fix_stage: $pin is over the reserve and its net [$net getName] has no driver that may be sized"
+        if {$driver eq ""} {
+            error "$fix_stage: $pin is over the reserve and its net [$net getName] has no driver"
+        }
+
+        # A buffered register's pins keep the reduced wire of the net before
+        # the buffer in the timer, so they are judged after routing. The
+        # loads of a buffer added in this call are judged in the next.
+        if {[dict exists $buffered_now [$driver getName]] || [dict exists $buffered_registers [$driver getName]]} {
+            continue
+        }
+        if {![sizable $driver]} {
+            set box [$driver getBBox]
+            set dbu [$block getDbUnitsPerMicron]
+            set x   [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y   [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            # The register keeps its flag against sizing, which also refuses a
+            # buffer after it (RSZ-3003)
+            set flagged [$driver isDoNotTouch]
+            $driver setDoNotTouch 0
+            set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $eco_fix_buffer -net $sta_net \
+                -location [list $x $y] -buffer_name ${fix_stage}_buffer -net_name ${fix_stage}_net]]
+            $driver setDoNotTouch $flagged
+            dict set buffered [$buffer getName] [$net getName]
+            dict set buffered_now [$buffer getName] 1
+            dict set buffered_now [$driver getName] 1
+            dict set buffered_registers [$driver getName] 1
+            puts "report: $fix_stage slew $pin: [$net getName] buffered by [$buffer getName] ($eco_fix_buffer) at [$driver getName]"
+            continue
         }
         dict set drivers [$driver getName] $pin
     }
@@ -193,7 +244,7 @@ proc slow_drivers {report} {
 # Each driver takes the next size up until its net is within the reserve
 set resized [dict create]
 set slew_rounds 0
-while {[dict size [set drivers [slow_drivers ${fix_prefix}_slew$slew_rounds.rpt]]] > 0} {
+while {[dict size [set drivers [slow_drivers ${fix_prefix}_slew$slew_rounds.rpt]]] > 0 || [dict size $buffered_now] > 0} {
     incr slew_rounds
     if {$slew_rounds > 4} {
         error "$fix_stage: pins still over the reserve after 4 sizing rounds: [dict values $drivers]"
@@ -210,7 +261,11 @@ while {[dict size [set drivers [slow_drivers ${fix_prefix}_slew$slew_rounds.rpt]
         puts "report: $fix_stage slew $pin: $name $master -> [lindex $sizes 0]"
     }
 }
-puts "report: $fix_stage drivers sized for slew [dict size $resized] in $slew_rounds rounds"
+puts "report: $fix_stage drivers sized for slew [dict size $resized] in $slew_rounds rounds, nets buffered [dict size $buffered]"
+dict for {name net} $buffered {
+    dict set cells_before $name [[[$block findInst $name] getMaster] getName]
+    dict set resized $name 1
+}
 
 # ------------------------------------------------------------------------------
 # Setup
@@ -243,49 +298,116 @@ corner_report ${fix_stage}_sized
 # Router markers
 # ------------------------------------------------------------------------------
 
-# The nets named by the route's markers are routed again. A marker between
-# a clock net and a signal net takes the signal net only; a marker that
-# names only clock nets takes them, as the route's marker rounds do, since
-# the frozen check compares the tree's cells and sinks, not its wires.
+# The nets named by the route's markers are routed again, and so is every
+# signal net with a wire or via within 3 um of a marker and every clock net
+# with a pin there. The
+# route of run eco-9 left 80 of its markers after pass 15 in one 50 um
+# square, most of them at the pins of scan flops whose nets it had
+# released, beside held clock wires that no marker named. At the worst
+# spot the held wire of clknet_leaf_167_clk_core_regs runs on met1 and met2
+# between the clock pin and the D pin of u_raymodel.error_x[4]'s flop, next
+# to the diode of the flop's SCD net. The frozen check compares the clock
+# tree's cells and sinks, not its wires. Clock nets that only pass a
+# marker keep their wires, since they feed many more sinks.
+set marker_spacing 3.0
+
 set clock_names [eco_clock_names]
+set dbu         [$block getDbUnitsPerMicron]
+set bloat       [expr {round($marker_spacing * $dbu)}]
+set bin_size    [expr {10 * $dbu}]
+set bins        [dict create]
 set marker_nets [dict create]
-set markers 0
-set netless {}
-set clock_markers {}
+set markers     0
+set netless     {}
 set channel [open $marker_rpt]
 while {[gets $channel line] >= 0} {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
-        continue
-    }
-    incr markers
-    set signal {}
-    set clock  {}
-    foreach source [regexp -all -inline {net:\S+} $sources] {
-        # The report writes the database's name, escapes included
-        set name [string range $source 4 end]
-        if {[$block findNet $name] eq "NULL"} {
-            error "$fix_stage: marker net $name is not in the database"
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        incr markers
+        set names [regexp -all -inline {net:\S+} $sources]
+        if {[llength $names] == 0} {
+            lappend netless [string trim $sources]
         }
-        if {[dict exists $clock_names $name]} {
-            lappend clock $name
-        } else {
-            lappend signal $name
+        foreach source $names {
+            # The report writes the database's name, escapes included
+            set name [string range $source 4 end]
+            if {[$block findNet $name] eq "NULL"} {
+                error "$fix_stage: marker net $name is not in the database"
+            }
+            dict set marker_nets $name 1
         }
-    }
-    if {[llength $signal] + [llength $clock] == 0} {
-        lappend netless [string trim $sources]
-    }
-    if {[llength $signal] == 0 && [llength $clock] > 0} {
-        set signal $clock
-        lappend clock_markers $clock
-    }
-    foreach name $signal {
-        dict set marker_nets $name 1
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+        set box [list [expr {round($x0 * $dbu) - $bloat}] [expr {round($y0 * $dbu) - $bloat}] \
+            [expr {round($x1 * $dbu) + $bloat}] [expr {round($y1 * $dbu) + $bloat}]]
+        for {set x [expr {[lindex $box 0] / $bin_size}]} {$x <= [lindex $box 2] / $bin_size} {incr x} {
+            for {set y [expr {[lindex $box 1] / $bin_size}]} {$y <= [lindex $box 3] / $bin_size} {incr y} {
+                dict lappend bins $x,$y $box
+            }
+        }
     }
 }
 close $channel
-puts "report: $fix_stage router markers that name only clock nets [llength $clock_markers]: $clock_markers"
-puts "report: $fix_stage router markers $markers, nets routed again for them [dict size $marker_nets]: [dict keys $marker_nets]"
+puts "report: $fix_stage router markers $markers, nets named by them [dict size $marker_nets]: [dict keys $marker_nets]"
+
+# Nets near the markers
+set near_nets [dict create]
+set iterator  [odb::dbWirePathItr]
+set path      [odb::dbWirePath]
+set item      [odb::dbWirePathShape]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    set name [$net getName]
+    if {[dict size $bins] == 0 || [$net isSpecial] || $wire eq "NULL" || [dict exists $marker_nets $name]} {
+        continue
+    }
+    set boxes {}
+    if {[dict exists $clock_names $name]} {
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    } else {
+        $iterator begin $wire
+        while {[$iterator getNextPath $path]} {
+            while {[$iterator getNextShape $item]} {
+                set shape [$item cget -shape]
+                lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    set near 0
+    foreach shape_box $boxes {
+        lassign $shape_box x0 y0 x1 y1
+        for {set x [expr {$x0 / $bin_size}]} {!$near && $x <= $x1 / $bin_size} {incr x} {
+            for {set y [expr {$y0 / $bin_size}]} {!$near && $y <= $y1 / $bin_size} {incr y} {
+                if {![dict exists $bins $x,$y]} {
+                    continue
+                }
+                foreach box [dict get $bins $x,$y] {
+                    lassign $box bx0 by0 bx1 by1
+                    if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+                        set near 1
+                        break
+                    }
+                }
+            }
+        }
+        if {$near} {
+            break
+        }
+    }
+    if {$near} {
+        dict set near_nets $name 1
+    }
+}
+set clock_markers {}
+dict for {name flag} [dict merge $marker_nets $near_nets] {
+    if {[dict exists $clock_names $name]} {
+        lappend clock_markers $name
+    }
+}
+set marker_nets [dict merge $marker_nets $near_nets]
+puts "report: $fix_stage nets within $marker_spacing um of a marker [dict size $near_nets]"
+puts "report: $fix_stage clock nets among the markers' nets [llength $clock_markers]: $clock_markers"
 
 # A marker that names no net (a wire against an obstruction) is beyond this
 # stage: it is counted here and stays for the route and sign-off to report
@@ -312,7 +434,7 @@ eco_reroute $clock_names ${fix_prefix}_congestion.rpt
 eco_release $marker_nets
 
 round_antennas_before_route
-eco_release_diode_nets $clock_names
+eco_release_diode_nets
 round_restore_guides
 write_db $eco_dir/6_${fix_stage}_groute.odb
 

@@ -9,17 +9,15 @@
 #   ROUND_OUT_DB    the round's result, routed and filled (exit code 0)
 #   ROUND_REPORT    prefix of the router's marker and antenna reports
 #   ROUND_MAZE      the router's maze log
-#   ECO_HELD_NETS   file with the names of the clock nets, which are held
-#   ECO_HOLD        "all" to hold every routed net, "clock" for the clock
-#                   nets alone
-# Exit codes: 0 routed and filled, 3 stopped at DRT-1231 with the named
-# pins' nets released, 4 diodes added and their nets released or the nets
-# at markers released, 5 markers left after the marker rounds. The state
-# file is written again with the nets released here.
+#   ECO_HELD_NETS   file with the names of the clock nets
+# Every routed net is held. Exit codes: 0 routed and filled, 3 stopped at
+# DRT-1231 with the named pins' nets released, 4 diodes added and their
+# nets released. The state file is written again with the nets released
+# here.
 
 source flow/eco_common.tcl
 
-foreach name {ROUND_STATE ROUND_DB ROUND_NEXT_DB ROUND_OUT_DB ROUND_REPORT ROUND_MAZE ECO_HELD_NETS ECO_HOLD} {
+foreach name {ROUND_STATE ROUND_DB ROUND_NEXT_DB ROUND_OUT_DB ROUND_REPORT ROUND_MAZE ECO_HELD_NETS} {
     if {![info exists ::env($name)]} {
         error "eco_route: $name is not set"
     }
@@ -50,20 +48,16 @@ foreach name $clock_names {
         lappend held_names $name
     }
 }
-if {$::env(ECO_HOLD) eq "all"} {
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $clock_set [$net getName]]} {
-            lappend held_names [$net getName]
-        }
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $clock_set [$net getName]]} {
+        lappend held_names [$net getName]
     }
-} elseif {$::env(ECO_HOLD) ne "clock"} {
-    error "eco_route: ECO_HOLD is all or clock, not $::env(ECO_HOLD)"
 }
 set held_set [dict create]
 foreach name $held_names {
     dict set held_set $name 1
 }
-puts "report: $round_stage route holds $::env(ECO_HOLD) nets, [llength $held_names]"
+puts "report: $round_stage route holds all routed nets, [llength $held_names]"
 
 # Rounds of one kind done in earlier sessions of the route, kept in FILE
 proc rounds_done {file} {
@@ -153,26 +147,13 @@ if {$failed} {
 puts [format "report: %s detailed route took %d s, DRC markers %d" $round_stage [expr {[clock seconds] - $start}] \
     [marker_count ${prefix}_drc.rpt]]
 
-# Markers left with every net held: their nets and the signal nets with
-# wires near them are routed again over the held rest, for a few
-# rounds. The router alone cannot clear them, since the wires around them
-# are fixed (eco-6: 86 markers after pass 20, 73 after pass 23, at 8 to 12
-# minutes a pass). Markers that outlast the rounds go to a route with only
-# the clock nets held.
-set markers [marker_count ${prefix}_drc.rpt]
-if {$::env(ECO_HOLD) eq "all" && $markers > 0} {
-    set marker_file   ${prefix}_marker_rounds.txt
-    set marker_rounds [rounds_done $marker_file]
-    set release [eco_marker_nets ${prefix}_drc.rpt $clock_set]
-    if {$marker_rounds < $eco_marker_rounds_limit && [dict size $release] > 0} {
-        rounds_write $marker_file [incr marker_rounds]
-        puts "report: $round_stage marker round $marker_rounds for $markers markers, [dict size $release] nets routed again"
-        route_again $release
-    }
-    eco_release_unreleased "before the route with the clock nets held"
-    eco_save_state $::env(ROUND_STATE)
-    write_db $::env(ROUND_NEXT_DB)
-    exit 5
+# Markers left with every net held stay for the fix stage, which routes
+# their nets again once, and for sign-off to count. Rounds that routed the
+# nets near the markers again did not converge (eco-6: 86, 72, then 106
+# markers; eco-7: 49, then 75), and a route with only the clock nets held
+# routes every signal net again, beyond the nets_rerouted goal.
+if {[marker_count ${prefix}_drc.rpt] > 0} {
+    puts "report: $round_stage markers left after the route [marker_count ${prefix}_drc.rpt]"
 }
 
 # ------------------------------------------------------------------------------

@@ -108,9 +108,12 @@ $(VIEW_FILES) $(SIGNOFF_VIEW_FILES) &: $(STAMPS)/views.sum
 
 synth: $(BUILD)/1_synth.v
 
+# The flow's own Makefile lists 1_2_yosys.v and 1_2_yosys.sdc as two targets
+# of one recipe, so under make -j it runs Yosys twice at once, and both write
+# mem.json, which then fails to parse. Its goals also run in order only at -j1.
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sum
 	@mkdir -p $(LOGS) $(REPORTS)
-	{ time $(ORFS) clean_synth synth ; } 2>&1 | tee $(LOGS)/1_synth.log
+	{ time $(ORFS) -j1 clean_synth synth ; } 2>&1 | tee $(LOGS)/1_synth.log
 	cp $(ORFS_REPORTS)/synth_stat.txt $(REPORTS)/1_synth_stat.txt
 	cmp -s $(ORFS_RESULTS)/1_2_yosys.v $@ || cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	touch $@

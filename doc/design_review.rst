@@ -123,8 +123,10 @@ test or run that covers each.
        sign-off give each of them 0.5 ns.
      - ``electrical`` check of sign-off, which reads its copies: passes on
        run route-10's base (worst such pin 0.401 ns at ss); the flow's repair
-       in every stage. The ECO revision is not yet built with them (runs
-       eco-6 and eco-7 unfinished)
+       in every stage. On the ECO revision of run eco-9 a query of every
+       such pin on sign-off's parasitics finds none over 0.5 ns (worst
+       0.399 ns at ss), and its electrical check failed on 6 other pins
+       only
    * - R11
      - The sign-off utilization counts the keep-out as core, so it reads
        about 42% where the plan's definition reads 45%.
@@ -260,38 +262,44 @@ here as E1 onwards.
        quarter for the router, with its derivation in the ECO revision's
        limits: 2,752 changed nets (the count of release 1.0's stage,
        confirmed) and 2,273 kept nets over changed cells, 6,281 in all.
-     - The selection of run eco-5. Sign-off's ``nets_rerouted`` on the new
-       ECO revision and on eco-4 has not been run yet.
+     - The selection of run eco-5. Sign-off's ``nets_rerouted`` was not
+       reported on eco-9 before its run ended (its stages routed 6,306 and
+       then 1,038 nets again, so it is likely over the goal), and was never
+       run on eco-4.
    * - E2
      - Routes over kept wires met DRT-1231 on unchanged clock leaf buffers
        in run route-6, with a tenth of this ECO's nets released.
      - Serious
-     - Every route holds the clock nets that have wires as fixed shapes,
-       and the first route of each round holds every routed net, so that
-       the router builds no access point on a held pin. A DRT-1231 retry releases
-       signal nets only, in at most three rounds. The whole-block route of
-       release 1.0 stays the fallback.
-     - The first route sessions of run eco-5, recorded in its record.
+     - Every route holds every routed net as fixed shapes, so that the
+       router builds no access point on a held pin. A DRT-1231 retry
+       releases signal nets only, in at most three rounds. The whole-block
+       route of release 1.0 stays the fallback.
+     - The first route sessions of run eco-5, and the three route sessions
+       and the fix stage's route of run eco-9, none of which met DRT-1231.
    * - E3
      - Setup of +0.032 ns is less than the shifts seen between estimate and
        route, and a retry that reroutes clock leaf nets moves clock
        arrivals that the frozen check does not see.
      - Serious
      - Held clock nets are checked opcode for opcode when given back. A
-       clock net keeps its wire unless a router marker names it or a diode
-       round takes its wire off or adds a diode to it; such a net is routed
-       again and its arrivals can move. The fix stage stays after the
-       route.
+       clock net keeps its wire unless it runs over a changed cell's pin or
+       a new diode, a diode round takes its wire off or adds a diode to it,
+       or the fix stage finds a marker within 3 µm of one of its pins; such
+       a net is routed again and its arrivals can move (run eco-9: 64 clock
+       nets over changed cells, 21 and 12 whose wires the diode rounds of
+       the ECO and fix stages took off, 16 at markers). The fix stage stays
+       after the route.
      - Open: the comparison of every register's clock arrival at ss and ff
-       with the base (scripts/clock_regions.tcl with a reference) waits for
-       the new ECO revision's final database.
+       with the base (scripts/clock_regions.tcl with a reference) was not
+       run on eco-9's final database.
    * - E4
      - ``make signoff`` in one piece does not fit a session.
      - Serious
      - ``make -j2 signoff`` runs the base's views and sign-off beside the
        ECO stages, and the ECO's route is incremental.
-     - Run eco-5 (the base's sign-off beside the ECO stage). The one-piece
-       clean run has not been made.
+     - Runs eco-5 and eco-9 (the base's sign-off beside the ECO stage).
+       The one-piece clean run has not been made; at 8 threads it takes
+       about eight and a half hours.
    * - E5
      - An edit of flow/round.tcl, flow/round_route.tcl or flow/stage.tcl
        reruns the base's routing and may change its layout.

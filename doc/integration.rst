@@ -14,8 +14,8 @@ Dibba-FCE interface, and the design in the Dibba-FCE specification.
 
 The figures in these notes come from run route-10, its final database and its
 sign-off, unless another run is named. The base revision is signed off on that
-run (SIGNOFF PASS). The ECO revision is still release 1.0's run eco-4, built
-and signed off on the base of run route-9 (section 7).
+run (SIGNOFF PASS). The ECO revision is run eco-9, built on route-10's
+final database and not signed off (section 7).
 Coordinates are in µm from the lower-left corner of the die, with north at the
 top.
 
@@ -652,7 +652,7 @@ revision into ``build/handoff/eco``. It reads the revision's final database,
 its GDS and one SPEF per corner, and writes nothing if any of them is missing.
 Each view is written in an openroad session of its own, with its log in
 ``logs``. The base revision's views were written in this way from run
-route-10, and the ECO revision's from run eco-4.
+route-10, and the ECO revision's from run eco-9.
 The files are listed in the following table.
 
 .. list-table::
@@ -830,8 +830,11 @@ release 1.0 (runs route-9 and eco-4) were repaired and signed off with them
 held to the revision's limit of 1.2 or 0.9 ns. Route-9's final layout has
 106 of them over 0.5 ns at the slow corner (worst 1.075 ns, on ``din0``)
 and 21 at the typical corner, by the flow's extraction (run route-10's
-record). Eco-4 has not been measured against that limit. The ECO revision
-has not yet been built on route-10.
+record). Eco-4 has not been measured against that limit. The ECO
+revision delivered now, run eco-9 on route-10 (commit 1ddd65d), has none
+of those inputs over 0.5 ns at any corner (worst 0.399 ns at the slow
+corner, 0.253 ns typical, 0.177 ns fast), by a query of every such pin on
+the sign-off's parasitics.
 The clock tree, the macros, the flops and the scan chains are frozen in the
 ECO, and its sign-off holds the ports, pins, pin order, outline, clock tree
 and logic to the base revision's final database. The outline, keep-out,
@@ -844,18 +847,28 @@ On route-10's final database, with the sign-off's parasitics, 121 nets
 and none at the typical or fast corner. The worst pin reaches 1.180 ns, and 87
 of the nets lie in the central band between x = 500 and 1,500 µm. No hold
 endpoint has less than 20 ps of slack at any corner (the worst has 44.6 ps at
-the fast corner). The transition nets are the work left to the ECO. The ECO
-stage on route-10 (runs eco-6 to eco-8) has not finished: its held route
-left markers where the ECO's cells crowd the densest part of that band.
+the fast corner). The transition nets are the work left to the ECO.
 
-The ECO revision is built on route-9's database and is signed off (run
-eco-4): the ECO stage added 721 cells (and 186 antenna diodes) and moved
-308, and the fix stage on its routed database sized 9 cells, moved 5 of
-them and added 4 diodes. Sign-off counts 721 cells added and 313 moved,
-finds the frozen design unchanged, and passes setup at +0.032 ns at the
-slow corner, hold with 60 ps at +0.062 ns at the fast corner, and every
-transition under 0.9 ns. Its census finds no net over 0.9 ns and no hold
-endpoint under 20 ps at any corner.
+The ECO revision delivered with this release, run eco-9, is built on
+route-10's final database by the flow at commit 1ddd65d, and it is not
+signed off. Its sign-off finds the frozen design unchanged, hold met with
+60 ps, no antenna net, and the final netlist passing gate-level
+simulation, but it misses three limits: setup is -0.044 ns at the slow
+corner on 2 endpoints of the ray model's multiply-add array, 6 pins are
+over 0.9 ns at the slow corner (worst 1.044 ns), and the route left 31
+markers and 16 shorts between nets in the logic band between
+x = 790 and 1,060 µm, y = 910 and 990 µm. Its LVS, the kit's DRC deck and
+the counts of added and moved cells had not been reported when its run
+ended; by the flow's own counts it adds 634 cells (and 150 antenna diodes)
+and moves 314. The chip team should not take the ECO revision's GDS to
+tape-out until it is signed off; the base revision's views are signed off.
+
+Release 1.0's ECO revision (run eco-4) was built on route-9's database and
+signed off with the SRAM inputs other than ``addr`` and ``wmask0`` held to
+0.9 ns: the ECO stage added 721 cells (and 186 antenna diodes) and moved
+308, and sign-off passed setup at +0.032 ns at the slow corner, hold with
+60 ps at +0.062 ns at the fast corner, and every transition under 0.9 ns.
+It is not built on route-10 and is not delivered with this release.
 
 8. Estimates
 ============

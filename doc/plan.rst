@@ -2106,8 +2106,10 @@ release 1.0 (runs route-9 and eco-4) were signed off with the other macro
 inputs held to 1.2 and 0.9 ns. Route-9's final layout has 106 of them over
 0.5 ns at the slow corner (worst 1.075 ns) and 21 at the typical corner, by
 the flow's extraction, and eco-4 has not been measured against that limit.
-The ECO revision has not yet been built on route-10. The nets that exceed the ECO
-limit are counted in section 14.5.
+The ECO revision of run eco-9 on route-10 has none of them over 0.5 ns at
+any corner (worst 0.399 ns at the slow corner, by a query of every such pin
+on sign-off's parasitics). The nets that exceed the ECO limit are counted
+in section 14.5.
 
 14.4 Logic depth
 ----------------
@@ -2174,7 +2176,7 @@ parasitics, and show the transition work left to the ECO.
      - 121 (451 pins) at ss, none at tt or ff
      - 0.9 ns at the ECO
 
-The ECO revision was signed off on run eco-4. Its stage repaired hold with
+Release 1.0's ECO revision, on route-9, was signed off on run eco-4. Its stage repaired hold with
 80 ps of margin on route-9's extracted wires and repaired transition on the
 nets over 0.75 ns there, at twice the estimate's wire capacitance, and then
 routed the whole block. The route left one short, one array path at
@@ -2213,7 +2215,13 @@ repairs hold again, with the same 80 ps margin on the placement estimate
 that those repairs use, since on route-10 that estimate read -0.080 ns at
 ff on 4 endpoints after them. There the second repair adds 20 cells, and
 the estimate then reads +0.083 ns at ff and +0.001 ns of setup at ss (run
-eco-8). The stage has not yet produced a routed ECO revision on route-10.
+eco-8). On route-10 the stage reached its end in run eco-9 (commit
+1ddd65d), and that ECO revision is not signed off: at sign-off, setup is
+-0.044 ns at ss on 2 endpoints, 6 pins are over 0.9 ns (worst 1.044 ns)
+and the route left 31 markers and 16 shorts between nets in the densest part of
+the logic band. Hold passes with 60 ps (+0.029 ns at ff by the final
+stage), and no SRAM input other than ``addr`` and ``wmask0`` is over
+0.5 ns.
 
 14.6 IR drop
 ------------

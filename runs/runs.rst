@@ -449,3 +449,13 @@ for hold, on clk_core. A dash marks a figure that the stage does not produce.
      - \-
      - \-
      - eco-8.rst
+   * - eco-9
+     - 1ddd65d
+     - ECO stage to its end on route-10's final database, every routed net held and markers left to the fix stage: three route sessions (41, 29 and 3 markers reported), 6,306 nets routed again, 86 markers by the router's check of the whole database; fix stage buffered two frozen registers' nets and routed again 872 nets at and near the markers (63 markers by the router's check); final stage, GDS and views written; ECO sign-off: electrical (6 pins over 0.9 ns), slack and routing (31 markers, 16 shorts) fail, lvs, drc, goals and record not reported by the session's end; no SRAM input other than addr and wmask0 over 0.5 ns; base's sign-off beside it SIGNOFF PASS, 30 passed, own checks pass
+     - -0.044
+     - -0.050
+     - +0.029 (final stage)
+     - \-
+     - 31 (signoff)
+     - 0.825
+     - eco-9.rst

@@ -25,18 +25,21 @@ included, and the own checks of scripts/signoff.sh pass. Setup is
 against 1.2, and the worst SRAM input other than `addr` and `wmask0` is
 0.401 ns at ss.
 
-The ECO revision has not yet been built on route-10 and signed off. Its
-stage repairs and selects its nets as planned, but its route over the held
-wires of the other nets has not converged in three different forms: with
-every other net held (run eco-6, 73 markers after pass 23), with rounds
-that release the nets around the markers (eco-6: 86, 72 and 106 markers),
-and with every net in the central band released and the clock nets at
-markers released (run eco-7, records runs/eco-6.rst and runs/eco-7.rst:
-49 and then 75 markers). The markers lie in a few 50 µm squares of the
-logic band between x = 750 and 1,100 µm (see Open items). No run of the
-ECO stage at the present commit has reached its end, so `make -j2 signoff`
-is not shown to finish (run eco-8). Until the ECO revision is signed off,
-the delivered one is release 1.0's run eco-4, on route-9's base (below).
+The ECO revision is not signed off. The last finished ECO layout is run
+eco-9 (record runs/eco-9.rst), which `make eco` builds on route-10 at
+commit 1ddd65d, with its GDS and hand-off views; it is the delivered ECO
+revision. Its `signoff run signoff/dibba_fce_eco.toml` failed the
+electrical, slack and routing checks, and its lvs, drc, goals and record
+checks and the own checks had not reported when the session that ran it
+ended. Its route over the held wires of the other nets left 31 router
+markers and 16 shorts in the densest squares of the logic band, between
+x = 790 and 1,060 µm, y = 910 and 990 µm; setup is -0.044 ns at ss on 2
+endpoints, and 6 pins are over 0.9 ns at ss (worst 1.044 ns). Hold passes
+with 60 ps at every corner, no SRAM input other than `addr` and `wmask0`
+is over 0.5 ns at any corner (worst 0.399 ns at ss), and the frozen check
+passes. Each miss stands in signoff/pending with its figure. `make -j2
+signoff` has not been shown to run in one piece: eco-9's stages ran in
+three invocations (see Open items).
 
 Release 1.0 (commit 279c0c9, record runs/release-1.rst) delivered run
 route-9 as the base and run eco-4 as the ECO revision. Both were signed off
@@ -59,8 +62,9 @@ of every run that decided something, are in runs/ (table runs/runs.rst).
 
 The targets and the measured results are given in the following table. Each
 figure names the commit and the run that produced it. The rows of the ECO
-revision are those of release 1.0's run eco-4, on route-9's base, which held
-the SRAM inputs other than `addr` and `wmask0` to 0.9 ns.
+revision are those of run eco-9 at commit 1ddd65d, on route-10's base,
+whose sign-off had not ended when the session that ran it did; the figures
+of its sign-off that are not given here were not kept.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -88,7 +92,7 @@ the SRAM inputs other than `addr` and `wmask0` to 0.9 ns.
 | Setup, every mode and corner, by signoff | 0 ns or better | pass, +0.033 ns at ss in func (u_raymodel.op_1[10] to u_raymodel.u_unit_0.sum[26]) | signoff slack, run route-10 |
 | Hold, every mode and corner, by signoff | 0 ns or better | pass, +0.045 ns at ff in func and shift | signoff slack, run route-10 |
 | Max transition | 1.2 ns | pass, worst 1.167 ns at ss, u_focus_0.u_sram/addr0[6], by signoff; 1.180 ns at place53266/A by the census on the same parasitics | signoff electrical, scripts/eco_census.tcl, run route-10 |
-| Max transition, SRAM inputs other than addr and wmask0 | 0.5 ns in both revisions | base: pass, worst 0.401 ns at ss (din0), 0.253 at tt, 0.177 at ff. ECO revision: not yet built with the limit on route-10 (runs eco-6 and eco-7 unfinished). Release 1.0: held to 1.2 and 0.9 ns; route-9's final layout has 106 pins over at ss (worst 1.075 ns, din0), 21 at tt and none at ff, by the flow's extraction; eco-4 not measured | signoff electrical with the Liberty copies of scripts/make_views.sh, run route-10; worst figures by a query of every SRAM input pin run by hand (run records) |
+| Max transition, SRAM inputs other than addr and wmask0 | 0.5 ns in both revisions | base: pass, worst 0.401 ns at ss (din0), 0.253 at tt, 0.177 at ff. ECO revision, run eco-9: 0 of 280 pins over at every corner by the query, worst 0.399 ns at ss (`u_xy_00.u_sram/csb0`), 0.253 at tt, 0.177 at ff. Release 1.0: held to 1.2 and 0.9 ns; route-9's final layout has 106 pins over at ss (worst 1.075 ns, din0), 21 at tt and none at ff, by the flow's extraction; eco-4 not measured | signoff electrical with the Liberty copies of scripts/make_views.sh, runs route-10 and eco-9; worst figures by a query of every SRAM input pin run by hand (run records) |
 | Max capacitance | Liberty limits | pass, worst u_xy_10.u_sram/dout0[21] 25.52 fF against 27.56 | signoff electrical, run route-10 |
 | Clock port skew, clk_core | 0.5 ns | pass at ss, tt and ff, 0.276 ns at ss | signoff clocks, run route-10 |
 | Clock-pin slew at tt | 150 ps | 92.8 ps, worst of 3,687 pins | signoff clocks, run route-10 |
@@ -103,20 +107,21 @@ the SRAM inputs other than `addr` and `wmask0` to 0.9 ns.
 | DRC by the kit's deck | clean | clean (density not checked) | signoff drc, run route-10 |
 | Gate-level simulation, synthesized and final netlists | all runs pass | pass | signoff gatesim, run route-10 |
 | Equivalence, final netlist against synthesis and RTL | proved | pass (4 of 4,055 register next states against the RTL by 64 random runs of 20,000 cycles) | signoff equiv and rtl, run route-10 |
-| Whole sign-off, ECO revision | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (eco-3: FAIL, 26 passed; eco-1: 28 passed) | signoff run signoff/dibba_fce_eco.toml, run eco-4 (commit c2ecb69 on eco-3's route of 1aaf24c) |
-| ECO cells added | at most 1,200 | 721 by sign-off (the stages count 911 with their 190 diodes) | signoff goals, run eco-4 |
-| ECO cells moved | at most 400 | 313 (308 by the ECO stage, 5 by the fix stage) | signoff goals, run eco-4 |
-| ECO frozen design | ports, pins, pin order, outline, clock tree and logic unchanged | pass, 0 changes | signoff frozen, run eco-4 |
-| ECO setup, every mode and corner | 0 ns or better | pass, +0.032 ns at ss in func, u_raymodel.op_1[10] to u_unit_0.carry[33] (eco-3: -0.003 ns; eco-1: -0.460 ns) | signoff slack, run eco-4 |
-| ECO hold with 60 ps, every mode and corner | 0 ns or better | pass, +0.062 ns at ff in both modes | signoff slack, run eco-4 |
-| ECO max transition | 0.9 ns | pass, 0 pins over at every corner (eco-3: 4 pins, 0.947 ns; eco-1: 114 pins, 3.04 ns) | signoff electrical, run eco-4 |
-| ECO routing, LVS and DRC | clean | clean: 0 shorts, 0 opens, 0 router markers, LVS and the kit's DRC deck pass (eco-3: 1 met2 short) | signoff routing, lvs, drc, run eco-4 |
-| ECO antenna rule | 0 nets | 0 nets | signoff antenna, run eco-4 |
-| ECO sample interval and port latency | 40 cycles, at most 56 | 40 cycles, 52.52 in the RTL bench; the sustained workload run passes on the ECO revision's final netlist, and the bench fails a run with a gap other than 40 cycles at full rate or a latency over 56 | signoff bench and gatesim (final/test=workload), run eco-4 |
-| ECO clock-pin slew at tt, port skew | 150 ps, 0.5 ns | 98.8 ps, 0.187 ns at ss | signoff clocks, run eco-4 |
-| ECO power and IR drop | 3% per rail | 97.93 mW, 0.364% VDD, 0.349% VSS | signoff power and ir, run eco-4 |
-| ECO census | listed: nets over 0.9 ns, hold endpoints under 20 ps | 0 nets, 0 endpoints, both modes at every corner | scripts/eco_census.tcl, run eco-4 |
-| ECO own checks | pass | scan shift (8 chains), hold buffers (0.19%), macro clock pins and four-state pass | scripts/check_scan_shift.sh, check_hold_clock.tcl, check_four_state.sh, run eco-4 |
+| Whole sign-off, ECO revision | SIGNOFF PASS | miss: not signed off; electrical, slack and routing fail, lvs, drc, goals and record had not reported when the session ended; frozen, antenna, gatesim, rtl, equiv, mutants, clocks, power, ir and the other checks that ended pass (release 1.0's eco-4 on route-9: SIGNOFF PASS, with those SRAM inputs at 0.9 ns) | signoff run signoff/dibba_fce_eco.toml, run eco-9 (commit 1ddd65d) |
+| ECO cells added | at most 1,200 | not reported by sign-off; the ECO and fix stages count 634 without their 150 diodes | stage reports, run eco-9 |
+| ECO cells moved | at most 400 | not reported by sign-off; the stages count 314 (308 and 6) | stage reports, run eco-9 |
+| ECO nets routed again | at most 6,281 | not reported by sign-off; the ECO stage routed 6,306 nets again and the fix stage 1,038, so likely over | stage reports, run eco-9 |
+| ECO frozen design | ports, pins, pin order, outline, clock tree and logic unchanged | pass | signoff frozen, run eco-9 |
+| ECO setup, every mode and corner | 0 ns or better | miss: -0.044 ns at ss in func on 2 of 9,739 endpoints (TNS -0.050 ns), u_raymodel.op_1[10] to u_raymodel.u_unit_0.sum[26]; +0.050 ns by the fix stage's estimate before its route | signoff slack, run eco-9 |
+| ECO hold with 60 ps, every mode and corner | 0 ns or better | pass; +0.029 ns at ff by the final stage | signoff slack and the final stage, run eco-9 |
+| ECO max transition | 0.9 ns | miss: 6 pins over at ss in both modes, worst _111345_/A 1.044 ns | signoff electrical, run eco-9 |
+| ECO routing, LVS and DRC | clean | miss: 31 router markers (met1 spacing 2, met2 spacing 8, met1 shorts 12, met2 shorts 9), 16 shorts between nets; LVS and the kit's DRC deck not reported | signoff routing, run eco-9 |
+| ECO antenna rule | 0 nets | 0 nets | signoff antenna, run eco-9 |
+| ECO sample interval and port latency | 40 cycles, at most 56 | the sustained workload run passes on the ECO revision's final netlist | signoff gatesim (final/test=workload), run eco-9 |
+| ECO clock-pin slew at tt, port skew | 150 ps, 0.5 ns | pass (figures not kept) | signoff clocks, run eco-9 |
+| ECO power and IR drop | 3% per rail | pass (figures not kept) | signoff power and ir, run eco-9 |
+| ECO census | listed: nets over 0.9 ns, hold endpoints under 20 ps | not run on eco-9 | scripts/eco_census.tcl |
+| ECO own checks | pass | not run on eco-9 | scripts/signoff.sh eco |
 
 The cell count is 2.8 times the plan's estimate, while the area is 26% above
 it. The synthesis script maps for delay into many small cells (52,000 of them
@@ -147,45 +152,30 @@ Changes since the freeze:
 
 ## Open items
 
-- The ECO revision on route-10 (runs eco-6 and eco-7) is not finished: a
-  converged route, the fix stage, the final stage, the GDS, its views and
-  the whole ECO sign-off are next. The held route has failed in three
-  different forms. In eco-6 the marker rounds of commit efe60b9 left 86,
-  72 and 106 markers. In eco-7 the stage also released the 1,464 kept nets
-  with wires in the window x = 750 to 1,100 µm, y = 900 to 1,000 µm (commit
-  46d85ba), which left 49 markers, 32 of them where a held clock wire runs
-  over a changed cell's pin. A marker round that also released those clock
-  nets (commit f549aea, continued by hand from the first route's database)
-  left 75, 41 of them shorts between two released nets in the lower half
-  of the window, where the global route saw no overflow. The stage's last
-  step, a route with only the clock nets held, in which the router may
-  also move the kept wires of signal nets, was tried by hand after eco-7's
-  round for nine passes: 11,942 violations after the first pass and 1,361
-  after the ninth, at about 9 minutes a pass, in the same part of the band.
-  How many nets it changes is not known. The stage now repairs hold again
-  after its transition and setup repair; on route-10's final database (run
-  eco-8) that repair added 20 cells and raised the estimate's ff hold from
-  -0.080 ns (4 endpoints) to +0.083 ns, with setup at +0.001 ns. The
-  routed block's hold has not been measured. The incremental global route
-  can take the wires off nets that the stage had not released
-  (`u_raymodel.lever_e[11]` in eco-6, three port nets in eco-5, two port
-  nets in a trial of eco-8 on the base's detailed route; none in eco-8 on
-  route-10's final database); they are counted and routed again, and the
-  cause is not found.
-- Which step of a route session took the wire off a clock net that no
-  round had released (`clknet_leaf_345_clk_core_regs`, in the sixth session
-  of a `make -j2 signoff` at commit 015234e) is not known. Every route
-  session and diode round now releases and reports such nets (run eco-8,
-  `make check-eco-wires`); on the base's first detailed route the antenna
-  repair took off only its diode nets' wires. No route session after a
-  diode round has run on an ECO at the present commit.
-- Eco-4, the ECO revision of release 1.0, was not measured against the
-  0.5 ns limit of the SRAM inputs other than `addr` and `wmask0`.
-  Rebuilding it needs release 1.0's ECO stage at commit 279c0c9 on
-  route-9's final database, about three hours more. Route-9's final layout
-  was rebuilt in a clone at commit b237545 (its final DEF and netlist have
-  route-9's checksums) and misses the limit on 106 pins at ss (run
-  route-10's record).
+- The ECO revision (run eco-9) is not signed off: its route over the held
+  wires of the other nets has not cleared the densest squares of the logic
+  band in four forms. In eco-6 the marker rounds left 86, 72 and 106
+  markers; in eco-7, with the kept nets of the window x = 750 to 1,100 µm,
+  y = 900 to 1,000 µm released, 49 and then 75. Eco-9 holds every routed
+  net, routes again the kept clock nets over changed cells and leaves the
+  markers to the fix stage: the router's check of the whole routed
+  database found 86, 80 of 107 after the first session's pass 15 lay in
+  the square x = 850 to 900 µm, y = 900 to 950 µm, and at the worst spot
+  a held clock wire runs between the clock and D pins of a flop whose
+  nets were released. The fix stage routed again the 872 nets at and near
+  them, which left 63 markers by the router's check and 31 by sign-off's,
+  and took setup from +0.050 ns (its estimate before that route) to
+  -0.044 ns. The ECO's placement raised those
+  squares to 65 to 83% cell area (eco-6); how much of the miss that
+  density explains is not measured. The incremental global route can take
+  the wires off nets that the stage had not released (eco-5, eco-6 and a
+  trial of eco-8); they are counted and routed again, and the cause is not
+  found.
+- Eco-4, release 1.0's ECO revision on route-9, was not measured against
+  the 0.5 ns limit of the SRAM inputs other than `addr` and `wmask0`, nor
+  for sign-off's `nets_rerouted`; it is no longer the delivered ECO
+  revision. Rebuilding it needs release 1.0's ECO stage at commit 279c0c9
+  on route-9's final database.
 - Requirement 3 asks for a constant latency from sample to command. Only
   the reply's write into the command FIFO is constant (edge 46); at the
   port the reply is transferred 50.8 to 54.0 core cycles after acceptance,
@@ -201,20 +191,9 @@ Changes since the freeze:
   `clk_link` breaks the minimum reset length for a link reset alone (seen
   with a 20 ns link and a 60 ns core period), which the interface now
   excludes.
-- Release 1.1 is not finished. The ECO stage now routes only the nets that
-  its repair changed and the kept signal nets over its cells (commits
-  f19ba96 to ad899d8, record runs/eco-5.rst); every other net keeps the
-  base's wires and global routes, and the clock nets are held as fixed
-  shapes in each route. Run eco-5 found two faults of the new stage on its
-  way (the incremental global route took the wires off 1,302 unchanged nets,
-  110 of them clock nets, and a one-pin clock net has no wire to hold) and
-  had not finished its route, fix stage, final stage and sign-off when the
-  session that ran it ended. Runs eco-6 and eco-7 on route-10 are the
-  stage's second and third runs, also unfinished (above). The ECO revision of release 1.0 (run eco-4)
-  stays the delivered one. Sign-off's `nets_rerouted` of eco-4, the before
-  value of the new goal, has not been measured: eco-4's layout was not on
-  the machine that ran eco-5, and rebuilding it takes about three and a half
-  hours.
+- Release 1.1 is not finished: its ECO stage routes only the nets that its
+  repair changed and the kept nets over its cells, and its ECO revision
+  (eco-9) is not signed off (above).
 - The base's post-route repair round still routes the whole block again
   whenever it changes a cell (81 minutes in route-9, 91 in eco-5's rebuild,
   157 in route-10, whose setup it then left at -0.008 ns for the fix stage
@@ -234,16 +213,16 @@ Changes since the freeze:
   flow/round_route.tcl. The round's files are inputs of the base's stages,
   so a shared procedure there would rerun the base's routing; the ECO keeps
   its own copies. scripts/clock_regions.tcl opens each corner's session as
-  scripts/eco_census.tcl does (about 8 lines).
-- `make signoff` has not run in one piece from an empty build folder. The
-  base's stages took 259 minutes on the machine of run eco-5 (220 on that
-  of clean-1), and the ECO's stages with a whole-block route about three
-  hours more. `make -j2 signoff` runs the base's views and sign-off beside
-  the ECO stages (seen in eco-5: the base's sign-off gave SIGNOFF PASS with
-  30 checks passed while the ECO stage ran). The incremental ECO stage has
-  not finished on either base (runs eco-5 to eco-8), so its time is not
-  known. The one-piece run on a clean clone is the next step once the ECO
-  stage has finished.
+  scripts/eco_census.tcl does (about 8 lines), and flow/eco_fix.tcl opens
+  its walk over every net's wire shapes near the markers with the same six
+  lines as the walk over changed cells in flow/eco_common.tcl.
+- `make -j2 signoff` has not run in one piece. At 8 threads the base's
+  stages took 262 minutes from an empty build folder (run eco-8), the ECO
+  stage 97 minutes and its fix stage about 70 (run eco-9), and the ECO
+  revision's sign-off runs after them, so the whole run takes about eight
+  and a half hours. Eco-9's stages ran in three invocations in eco-8's
+  build folder, and its sign-off had not ended when the session that ran
+  it did.
 - The release runs were made in the working checkout on the same layouts as
   the clean checkout's, and not in the clone, where the lock check has no
   locked limits to compare with (runs/release-1.rst).
@@ -306,7 +285,7 @@ Other targets:
 | `scripts/check_scan_shift.sh DB REPORT` | shift simulation through every chain |
 | `CHECK_DB=DB openroad -exit scripts/check_hold_clock.tcl` | hold-buffer share and macro clock skew |
 | `CENSUS_DB=DB [CENSUS_PARASITICS=FOLDER] openroad -exit scripts/eco_census.tcl` | nets over 0.9 ns and hold endpoints under 20 ps, by mode, corner and region, on per-corner SPEFs |
-| `make eco` | the ECO revision from the base's final database, in build/eco: repair for 60 ps of hold uncertainty and 0.9 ns, hold repaired again after the transition and setup repair, then the route of only the nets that the repair changed and of the kept nets over its cells, over the kept wires of the rest (flow/eco.tcl, flow/eco_common.tcl, one route session each in flow/eco_route.tcl with nets held by flow/eco_hold.tcl; markers left after a held route release the nets around them for up to three more held routes, then a route holds only the clock nets; a diode round routes again every net whose wire it took off or whose cell it moved, clock nets included, each session releases any net left without a wire and reports it, and the last session stops if a net of two or more pins has no wire), then the in-place fix of the routed database's last misses (flow/eco_fix.tcl: drivers sized for slew and setup, markers' nets routed again), final stage and GDS |
+| `make eco` | the ECO revision from the base's final database, in build/eco: repair for 60 ps of hold uncertainty and 0.9 ns, hold repaired again after the transition and setup repair, then the route of only the nets that the repair changed and of the kept nets over its cells, over the kept wires of the rest (flow/eco.tcl, flow/eco_common.tcl, one route session each in flow/eco_route.tcl with nets held by flow/eco_hold.tcl; every routed net is held, and a kept clock net over a changed cell is routed again; a diode round routes again every net whose wire it took off or whose cell it moved, clock nets included, each session releases any net left without a wire and reports it, and the last session stops if a net of two or more pins has no wire), then the in-place fix of the routed database's last misses (flow/eco_fix.tcl: drivers sized for slew and setup, a buf_8 after a frozen register that drives its net over the reserve, and the markers found by the router's check of the whole database (flow/eco_drc.tcl) routed again with every signal net within 3 µm of them and every clock net with a pin there), final stage and GDS |
 | `make check-eco-wires [ECO_TEST_DB=DB]` | the ECO route's wire checks and diode round on a routed database (scripts/eco_wires_test.tcl; default the base's first detailed route, build/dibba_fce/5_route_first.odb): they pass as read, fail and name the nets once two wires are taken off, and a diode round returns every net whose wire it took off |
 | `make -j2 signoff` | both revisions, their views, both sign-off configurations and the own checks (scripts/signoff.sh); the base's part (`make signoff-base`) runs beside the ECO stages (`make signoff-eco`) |
 | `CLOCKS_DB=DB CLOCKS_PARASITICS=FOLDER [CLOCKS_REFERENCE=DB CLOCKS_REFERENCE_PARASITICS=FOLDER] openroad -exit scripts/clock_regions.tcl` | clock insertion delay and skew by region at ss, tt and ff, and with a reference layout every sink's arrival compared at ss and ff |

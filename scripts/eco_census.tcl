@@ -5,8 +5,9 @@
 # Counts, on a final database and sign-off's parasitics of each corner, the
 # nets whose transition exceeds the ECO revision's limits (0.9 ns, and the
 # SRAM view's 0.5 ns on the macro inputs that have no limit of their own) and
-# the hold endpoints with less than the ECO's extra 20 ps of slack, with the region and
-# the place of each. CENSUS_PARASITICS names a folder of per-corner SPEF files,
+# the hold endpoints with less than the ECO's extra 20 ps of slack, with the
+# region and the place of each, and gives the worst slew of the SRAM inputs
+# held to 0.5 ns. CENSUS_PARASITICS names a folder of per-corner SPEF files,
 # by default the last sign-off run's.
 #
 #   CENSUS_DB=DB [CENSUS_PARASITICS=FOLDER] openroad -exit scripts/eco_census.tcl
@@ -162,6 +163,41 @@ if {[regexp {VIOLATED} $slew_report] && $parsed == 0} {
     error "eco_census: the transition report has violations that no line parsed"
 }
 
+# The SRAM inputs that the specification holds to 0.5 ns in both revisions
+# (section 14.3): every input pin of each macro but addr and wmask0, whose
+# limit is the design's, counted whether or not it is over
+set sram_limit_ns 0.5
+set sram_pins     0
+set sram_over     0
+set sram_worst    0.0
+set sram_worst_at "-"
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        set name  [$mterm getName]
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}
+            || [regexp {^(addr|wmask)} $name] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin  [get_pins [$inst getName]/$name]
+        set slew [get_property $pin slew_max]
+        incr sram_pins
+        if {$slew > $sram_limit_ns} {
+            incr sram_over
+        }
+        if {$slew > $sram_worst} {
+            set sram_worst    $slew
+            set sram_worst_at [get_full_name $pin]
+        }
+    }
+}
+if {$sram_pins == 0} {
+    error "eco_census: no SRAM input pin found"
+}
+
 # ------------------------------------------------------------------------------
 # Hold
 # ------------------------------------------------------------------------------
@@ -178,6 +214,9 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000000 \
 
 puts [format "census: %s %s: %d nets over %.1f ns transition or a pin's own limit (%d pins), %d hold endpoints under %.0f ps" \
     $mode $corner [dict size $slew_nets] $slew_limit_ns $parsed [llength $hold_ends] [expr {1000 * $hold_limit_ns}]]
+
+puts [format "census: %s %s: SRAM inputs other than addr and wmask0 over %.1f ns %d of %d, worst %.3f ns at %s" \
+    $mode $corner $sram_limit_ns $sram_over $sram_pins $sram_worst $sram_worst_at]
 
 set by_region [dict create]
 dict for {net slew} $slew_nets {

@@ -92,7 +92,7 @@ of its sign-off that are not given here were not kept.
 | Setup, every mode and corner, by signoff | 0 ns or better | pass, +0.033 ns at ss in func (u_raymodel.op_1[10] to u_raymodel.u_unit_0.sum[26]) | signoff slack, run route-10 |
 | Hold, every mode and corner, by signoff | 0 ns or better | pass, +0.045 ns at ff in func and shift | signoff slack, run route-10 |
 | Max transition | 1.2 ns | pass, worst 1.167 ns at ss, u_focus_0.u_sram/addr0[6], by signoff; 1.180 ns at place53266/A by the census on the same parasitics | signoff electrical, scripts/eco_census.tcl, run route-10 |
-| Max transition, SRAM inputs other than addr and wmask0 | 0.5 ns in both revisions | base: pass, worst 0.401 ns at ss (din0), 0.253 at tt, 0.177 at ff. ECO revision, run eco-9: 0 of 280 pins over at every corner by the query, worst 0.399 ns at ss (`u_xy_00.u_sram/csb0`), 0.253 at tt, 0.177 at ff. Release 1.0: held to 1.2 and 0.9 ns; route-9's final layout has 106 pins over at ss (worst 1.075 ns, din0), 21 at tt and none at ff, by the flow's extraction; eco-4 not measured | signoff electrical with the Liberty copies of scripts/make_views.sh, runs route-10 and eco-9; worst figures by a query of every SRAM input pin run by hand (run records) |
+| Max transition, SRAM inputs other than addr and wmask0 | 0.5 ns in both revisions | base: pass, worst 0.401 ns at ss (din0), 0.253 at tt, 0.177 at ff. ECO revision, run eco-9: 0 of the 280 pins other than the clocks over at every corner by the query, worst 0.399 ns at ss (`u_xy_00.u_sram/csb0`), 0.253 at tt, 0.177 at ff. Release 1.0: held to 1.2 and 0.9 ns; route-9's final layout has 106 pins over at ss (worst 1.075 ns, din0), 21 at tt and none at ff, by the flow's extraction; eco-4 not measured | signoff electrical with the Liberty copies of scripts/make_views.sh, runs route-10 and eco-9; worst figures by a query of every SRAM input pin run by hand (run records) |
 | Max capacitance | Liberty limits | pass, worst u_xy_10.u_sram/dout0[21] 25.52 fF against 27.56 | signoff electrical, run route-10 |
 | Clock port skew, clk_core | 0.5 ns | pass at ss, tt and ff, 0.276 ns at ss | signoff clocks, run route-10 |
 | Clock-pin slew at tt | 150 ps | 92.8 ps, worst of 3,687 pins | signoff clocks, run route-10 |
@@ -284,7 +284,7 @@ Other targets:
 | `make scan`, `make cts`, `make route`, `make droute`, `make repair`, `make fix`, `make final`, `make gds`, `make picture` | the stages after placement; `route` routes globally and repairs setup, hold and antennas on the global routes (flow/route.tcl, then flow/groute_repair.tcl in a session of its own); `repair` repairs the routed block on extracted wires and routes the whole block again; `fix` sizes cells for the last misses on the routed database and routes only their nets over the kept wires (flow/eco_fix.tcl with the base's constraints) |
 | `scripts/check_scan_shift.sh DB REPORT` | shift simulation through every chain |
 | `CHECK_DB=DB openroad -exit scripts/check_hold_clock.tcl` | hold-buffer share and macro clock skew |
-| `CENSUS_DB=DB [CENSUS_PARASITICS=FOLDER] openroad -exit scripts/eco_census.tcl` | nets over 0.9 ns and hold endpoints under 20 ps, by mode, corner and region, on per-corner SPEFs |
+| `CENSUS_DB=DB [CENSUS_PARASITICS=FOLDER] openroad -exit scripts/eco_census.tcl` | nets over 0.9 ns and hold endpoints under 20 ps, by mode, corner and region, and the count over 0.5 ns and worst slew of the SRAM inputs other than `addr` and `wmask0`, on per-corner SPEFs |
 | `make eco` | the ECO revision from the base's final database, in build/eco: repair for 60 ps of hold uncertainty and 0.9 ns, hold repaired again after the transition and setup repair, then the route of only the nets that the repair changed and of the kept nets over its cells, over the kept wires of the rest (flow/eco.tcl, flow/eco_common.tcl, one route session each in flow/eco_route.tcl with nets held by flow/eco_hold.tcl; every routed net is held, and a kept clock net over a changed cell is routed again; a diode round routes again every net whose wire it took off or whose cell it moved, clock nets included, each session releases any net left without a wire and reports it, and the last session stops if a net of two or more pins has no wire), then the in-place fix of the routed database's last misses (flow/eco_fix.tcl: drivers sized for slew and setup, a buf_8 after a frozen register that drives its net over the reserve, and the markers found by the router's check of the whole database (flow/eco_drc.tcl) routed again with every signal net within 3 µm of them and every clock net with a pin there), final stage and GDS |
 | `make check-eco-wires [ECO_TEST_DB=DB]` | the ECO route's wire checks and diode round on a routed database (scripts/eco_wires_test.tcl; default the base's first detailed route, build/dibba_fce/5_route_first.odb): they pass as read, fail and name the nets once two wires are taken off, and a diode round returns every net whose wire it took off |
 | `make -j2 signoff` | both revisions, their views, both sign-off configurations and the own checks (scripts/signoff.sh); the base's part (`make signoff-base`) runs beside the ECO stages (`make signoff-eco`) |

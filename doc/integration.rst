@@ -849,7 +849,7 @@ of the nets lie in the central band between x = 500 and 1,500 µm. No hold
 endpoint has less than 20 ps of slack at any corner (the worst has 44.6 ps at
 the fast corner). The transition nets are the work left to the ECO.
 
-The ECO revision delivered with this release, run eco-9, is built on
+The ECO revision delivered now, run eco-9, is built on
 route-10's final database by the flow at commit 1ddd65d, and it is not
 signed off. Its sign-off finds the frozen design unchanged, hold met with
 60 ps, no antenna net, and the final netlist passing gate-level
@@ -868,7 +868,7 @@ signed off with the SRAM inputs other than ``addr`` and ``wmask0`` held to
 0.9 ns: the ECO stage added 721 cells (and 186 antenna diodes) and moved
 308, and sign-off passed setup at +0.032 ns at the slow corner, hold with
 60 ps at +0.062 ns at the fast corner, and every transition under 0.9 ns.
-It is not built on route-10 and is not delivered with this release.
+It is not built on route-10 and is no longer delivered.
 
 8. Estimates
 ============

@@ -459,3 +459,13 @@ for hold, on clk_core. A dash marks a figure that the stage does not produce.
      - 31 (signoff)
      - 0.825
      - eco-9.rst
+   * - clean-3
+     - 0713522, 77878d7
+     - ``make -j2 signoff`` from an empty build folder: first start stopped in synthesis (two Yosys runs at once under the job server, mended by -j1); base rebuilt, route-10 bit for bit in 4 h 18 min, SIGNOFF PASS 30 passed, record 20 of 20, own checks pass with the census's SRAM lines (worst 0.401 ns at ss); ECO stage repeats eco-9's reports and its first route's violations to pass 16; ECO's placement raises the squares at y 950 to 1,000 µm, x 800 to 950 µm from 72 to 73% to 79 to 81% cell area, eco-9's worst marker square only from 62.5 to 65.5%; rest of the ECO not reached by the record
+     - +0.033
+     - 0.000
+     - +0.045
+     - 0 (global route, after repair)
+     - 0 (signoff, base)
+     - 0.823
+     - clean-3.rst

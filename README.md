@@ -165,9 +165,12 @@ Changes since the freeze:
   nets were released. The fix stage routed again the 872 nets at and near
   them, which left 63 markers by the router's check and 31 by sign-off's,
   and took setup from +0.050 ns (its estimate before that route) to
-  -0.044 ns. The ECO's placement raised those
-  squares to 65 to 83% cell area (eco-6); how much of the miss that
-  density explains is not measured. The incremental global route can take
+  -0.044 ns. On the ECO's placement (run clean-3, whose ECO stage repeats
+  eco-9's reports) the ECO raises the squares at y = 950 to 1,000 µm,
+  x = 800 to 950 µm, from 72 to 73% cell area to 79 to 81%, the densest
+  of the band, but the square of eco-9's worst markers only from 62.5 to
+  65.5%, so density alone does not explain that spot (scripts/eco_density.tcl,
+  runs/clean-3.rst). The incremental global route can take
   the wires off nets that the stage had not released (eco-5, eco-6 and a
   trial of eco-8); they are counted and routed again, and the cause is not
   found.
@@ -222,7 +225,10 @@ Changes since the freeze:
   revision's sign-off runs after them, so the whole run takes about eight
   and a half hours. Eco-9's stages ran in three invocations in eco-8's
   build folder, and its sign-off had not ended when the session that ran
-  it did.
+  it did. Run clean-3 started it from an empty build folder: after a mend
+  of the synthesis recipe (two Yosys runs at once under `make -j2`), the
+  base came out route-10 bit for bit in 4 hours 18 minutes, and its ECO
+  stage was in its first route session at the record's commit.
 - The release runs were made in the working checkout on the same layouts as
   the clean checkout's, and not in the clone, where the lock check has no
   locked limits to compare with (runs/release-1.rst).
@@ -285,6 +291,7 @@ Other targets:
 | `scripts/check_scan_shift.sh DB REPORT` | shift simulation through every chain |
 | `CHECK_DB=DB openroad -exit scripts/check_hold_clock.tcl` | hold-buffer share and macro clock skew |
 | `CENSUS_DB=DB [CENSUS_PARASITICS=FOLDER] openroad -exit scripts/eco_census.tcl` | nets over 0.9 ns and hold endpoints under 20 ps, by mode, corner and region, and the count over 0.5 ns and worst slew of the SRAM inputs other than `addr` and `wmask0`, on per-corner SPEFs |
+| `DENSITY_DB=DB [DENSITY_REFERENCE=DB] [DENSITY_WINDOW="x0 y0 x1 y1"] [DENSITY_SQUARE=UM] openroad -no_init -exit scripts/eco_density.tcl` | cell area and signal pins in squares of 50 µm, densest first, with the cells that a reference layout does not have or that changed master |
 | `make eco` | the ECO revision from the base's final database, in build/eco: repair for 60 ps of hold uncertainty and 0.9 ns, hold repaired again after the transition and setup repair, then the route of only the nets that the repair changed and of the kept nets over its cells, over the kept wires of the rest (flow/eco.tcl, flow/eco_common.tcl, one route session each in flow/eco_route.tcl with nets held by flow/eco_hold.tcl; every routed net is held, and a kept clock net over a changed cell is routed again; a diode round routes again every net whose wire it took off or whose cell it moved, clock nets included, each session releases any net left without a wire and reports it, and the last session stops if a net of two or more pins has no wire), then the in-place fix of the routed database's last misses (flow/eco_fix.tcl: drivers sized for slew and setup, a buf_8 after a frozen register that drives its net over the reserve, and the markers found by the router's check of the whole database (flow/eco_drc.tcl) routed again with every signal net within 3 µm of them and every clock net with a pin there), final stage and GDS |
 | `make check-eco-wires [ECO_TEST_DB=DB]` | the ECO route's wire checks and diode round on a routed database (scripts/eco_wires_test.tcl; default the base's first detailed route, build/dibba_fce/5_route_first.odb): they pass as read, fail and name the nets once two wires are taken off, and a diode round returns every net whose wire it took off |
 | `make -j2 signoff` | both revisions, their views, both sign-off configurations and the own checks (scripts/signoff.sh); the base's part (`make signoff-base`) runs beside the ECO stages (`make signoff-eco`) |
